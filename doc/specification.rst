@@ -1,0 +1,837 @@
+boathook-qpc specification
+==========================
+
+boathook-qpc is the queue-pair context engine of one port of a 400 Gb/s RDMA NIC. It takes one 128-bit transport
+event per cycle at 850 MHz, looks up the context of the event's queue pair, applies the event to it and returns one
+128-bit result per event. The engine holds 2,048 resident queue pairs in four identical slices of 512. Events on one
+queue pair can follow each other in consecutive cycles, because each slice forwards updated contexts from an
+in-flight window instead of waiting for the memory write. A top level steers events to the slices, merges their
+results and also carries the receive parser's 576-bit payload bus across the block from south to north. The block
+is built in ASAP7.
+
+The ports and ring registers are listed in the interface description, the review findings in
+the design review and the instructions for the chip team in the integration notes.
+
+Levels and instances
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - SRAM macros
+   * - Partition
+     - ``qpc_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 22,000
+     - 10 ``fakeregfile_128x64`` (8 context, 2 replay log)
+   * - Top
+     - ``qpc_top``
+     - one
+     - 14,000
+     - 4 ``fakeregfile_64x64`` (2 event buffer, 2 result buffer)
+
+The slice is hardened once and placed four times. Its one parameter is ``WINDOW_DEPTH``, the number of window
+entries, which is 8 and may be set from 6 to 12. The block contains about 102,000 placed cells and 44 macros.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Logic
+   * - ``clk``
+     - 850 MHz
+     - 1.176 ns
+     - event pipeline, buffers, merge, payload bus, counters
+   * - ``ring_clk``
+     - 200 MHz
+     - 5.0 ns
+     - register ring, counter shadows, enables
+   * - ``scan_clk``
+     - 100 MHz
+     - 10.0 ns
+     - scan shift
+
+The three clocks are asynchronous to each other. The block has three modes, chosen by two pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Core registers clocked by
+     - Ring registers clocked by
+   * - functional (``func``)
+     - 0
+     - 0
+     - ``clk``
+     - ``ring_clk``
+   * - scan shift (``shift``)
+     - 1
+     - 1
+     - ``scan_clk``, delayed per shift group
+     - ``scan_clk``, delayed per shift group
+   * - scan capture (``capture``)
+     - 1
+     - 0
+     - ``clk``
+     - ``clk``
+
+Every clock mux is in the top, behind the ``qpc_clock_mux`` wrapper, with one pair (core and ring) for each of the
+five shift groups. A slice has only the clock ports ``clk`` and ``ring_clk`` and is clocked the same way in every
+mode, so its timing views hold in every mode. ``test_mode`` and ``scan_en`` must change only while the clocks are
+stopped. In capture mode the ring logic runs on ``clk``, so it is kept to one or two logic levels between registers.
+
+Each clock domain has one active-low reset pin: ``rst_n`` for ``clk`` and ``ring_rst_n`` for ``ring_clk``. The top
+synchronizes each reset once in ``qpc_reset_sync`` (two flops, asynchronous assertion, synchronous release). The
+synchronized reset then passes through exactly two register stages to every register of its domain. In the top
+these are two top registers. For a slice they are one top register and the slice's port register. The whole domain
+therefore leaves reset on one edge. Below the synchronizers every register has a synchronous reset, because the
+ASAP7 scan flops have no asynchronous reset. In test modes ``test_mode`` bypasses the synchronizers.
+
+``evt_ready`` and ``res_valid`` are ANDed with the output of the ``rst_n`` synchronizer, which falls as soon as
+``rst_n`` is asserted. No transfer therefore completes on the first edge of a reset.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain leaves the other domain running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Every event and result in flight is dropped, in the event buffer, the slices, the landing FIFOs and the
+       result buffer. ``evt_ready`` and ``res_valid`` fall at once. The counters return to 0. Each slice writes
+       zeros to all 512 contexts in a sweep of 128 cycles (four banks in parallel), so every queue pair returns to
+       state RESET. After the sweep each slice returns its 6 event credits, one per cycle. The top returns 4 result
+       credits to each slice, one per cycle, from the first cycle after reset. ``evt_ready`` stays low until every
+       slice's credit counter has reached 6 once since reset, about 140 cycles after ``rst_n`` rises. The
+       enables and the ring segments keep their values, and the shadows follow the counters at the next refresh.
+   * - ``ring_rst_n`` alone
+     - The enables (``evt_enable`` and each node's ``count_enable``) return to 1, every shift segment and every
+       shadow returns to 0 and the ring operation registers return to idle. The counters keep their values and keep
+       counting. Events and results flow on, and ``evt_ready`` rises if it was held low only by ``evt_enable``.
+   * - either
+     - The payload bus has no reset and is not affected. A word on the bus in any cycle of either reset leaves the
+       block two cycles later.
+
+After ``ring_rst_n`` rises, ``ring_op`` must be idle for 16 ``ring_clk`` cycles, with ``clk`` running and out of
+reset. The figure is derived in `Register ring`_.
+
+Top level
+---------
+
+The top contains the following units, in the order that an event passes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - event input register
+     - Placed near the west edge. Captures ``evt_data`` when ``evt_valid`` and ``evt_ready`` are both high.
+   * - event buffer
+     - 64 entries of 128 bits in two ``fakeregfile_64x64`` side by side, used as a FIFO. A register bypasses it
+       while it is empty. ``evt_ready`` is a register and falls when the buffer has four or fewer free entries or
+       when ``evt_enable`` is 0.
+   * - dispatch
+     - Steers the event at the buffer head by its queue-pair number (QPN). The slice is QPN[1:0]. Each slice has a
+       dispatch register beside its port and an event credit counter, which is 0 after reset and counts the
+       credits that the slice returns. An event is sent only against a credit. The head event waits while its
+       slice has no credit, and the events behind it wait with it.
+   * - landing FIFOs
+     - One 4-entry FIFO per slice. One result credit is returned to the slice for each entry that leaves.
+   * - merge
+     - Takes the landing FIFOs round robin into the result buffer.
+   * - result buffer
+     - 64 entries of 128 bits in two ``fakeregfile_64x64``, bypassed while empty. It drives ``res_valid`` and
+       ``res_data`` from a register near the east edge.
+   * - payload bus stages
+     - Two flop stages for ``bus_in_valid`` and the 576 data bits, with no reset. Stage 1 is placed along the
+       south edge and stage 2 along the north edge, so the middle cycle carries the wire across the block.
+   * - top ring node
+     - Holds the top counters and the enables ``evt_enable`` and ``count_enable``.
+   * - clock muxes and delay lines
+     - One pair of clock muxes per shift group and one shift delay line per slice, beside the slice's clock pins.
+
+No combinational path crosses a partition boundary. Every slice output is driven by a flop, and every slice input is
+captured by a flop at the port. Results of one queue pair stay in order because a queue pair always maps to the same
+slice, the slice commits in order per queue pair and the landing FIFO and result buffer are FIFOs. The order of
+results of different queue pairs is free.
+
+Formats
+-------
+
+Event descriptor
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [3:0]
+     - opcode
+     - 0 SEND, 1 WRITE, 2 READ, 3 POST_RECV, 4 MODIFY, 5 QUERY, 6 to 15 invalid
+   * - [4]
+     - first
+     - first packet of a message (SEND)
+   * - [5]
+     - last
+     - last packet of a message (SEND, WRITE)
+   * - [7:6]
+     - none
+     - ignored
+   * - [31:8]
+     - qpn
+     - queue-pair number. Slice qpn[1:0], resident index qpn[10:2]. The queue pair is resident when qpn[23:11]
+       is 0.
+   * - [55:32]
+     - psn
+     - packet sequence number (SEND, WRITE, READ), new expected PSN (MODIFY)
+   * - [87:56]
+     - length
+     - requested bytes (READ)
+   * - [103:88]
+     - count
+     - receive credits to add (POST_RECV)
+   * - [106:104]
+     - new_state
+     - new queue-pair state (MODIFY)
+   * - [109:107]
+     - new_pmtu
+     - new path MTU code (MODIFY)
+   * - [127:110]
+     - none
+     - ignored
+
+Fields that an opcode does not use are ignored.
+
+Context
+~~~~~~~
+
+Each resident queue pair has one 128-bit context. It is all zero after the reset sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [23:0]
+     - epsn
+     - expected PSN
+   * - [47:24]
+     - msn
+     - message sequence number (completed messages), wraps at 2^24
+   * - [63:48]
+     - credits
+     - receive credits (posted receive work requests)
+   * - [66:64]
+     - state
+     - 0 RESET, 1 INIT, 2 RTR, 3 RTS, 4 ERROR
+   * - [69:67]
+     - pmtu
+     - path MTU code, 256 << pmtu bytes, 0 to 4
+   * - [81:70]
+     - nak_count
+     - NAKs sent on this queue pair, wraps at 2^12
+   * - [93:82]
+     - dup_count
+     - duplicates seen on this queue pair, wraps at 2^12
+   * - [127:94]
+     - reserved
+     - written 0
+
+Result
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [23:0]
+     - qpn
+     - queue-pair number of the event
+   * - [27:24]
+     - opcode
+     - opcode of the event as received
+   * - [31:28]
+     - status
+     - 0 ACK, 1 DUPLICATE, 2 NAK_SEQ, 3 RNR_NAK, 4 NOT_RESIDENT, 5 BAD_STATE, 6 BAD_OPCODE
+   * - [55:32]
+     - epsn
+     - context after the event
+   * - [79:56]
+     - msn
+     - context after the event
+   * - [95:80]
+     - credits
+     - context after the event
+   * - [98:96]
+     - state
+     - context after the event
+   * - [101:99]
+     - pmtu
+     - context after the event
+   * - [113:102]
+     - nak_count
+     - context after the event
+   * - [125:114]
+     - dup_count
+     - context after the event
+   * - [127:126]
+     - none
+     - 0
+
+For NOT_RESIDENT every field from bit 32 up is 0.
+
+Event processing
+----------------
+
+The outcome of every event is defined as if the events of a queue pair were applied one at a time in arrival order.
+The pipeline, speculation and replay described below must give exactly this outcome.
+
+Sequence check
+~~~~~~~~~~~~~~
+
+SEND, WRITE and READ carry a PSN. The check uses the 24-bit modular difference
+d = (psn - epsn) mod 2^24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Difference
+     - Class
+     - Outcome
+   * - d = 0
+     - in sequence
+     - applied as in `Event types`_
+   * - 1 <= d < 2^23
+     - ahead (packets lost)
+     - status NAK_SEQ, nak_count + 1, nothing else changes
+   * - d >= 2^23
+     - behind (duplicate)
+     - status DUPLICATE, dup_count + 1, nothing else changes
+
+A READ that is a duplicate does not move epsn.
+
+Response packet count
+~~~~~~~~~~~~~~~~~~~~~
+
+An in-sequence READ advances epsn by its response packet count, computed from the READ's length and the queue
+pair's pmtu::
+
+   count = 1                                   if length = 0
+   count = (length - 1) >> (8 + pmtu)) + 1    otherwise
+
+The sum is taken mod 2^24. A 16 KB READ at a 4 KB MTU (pmtu 4) has a count of 4. Note that length 2^32 - 1 at pmtu 0
+gives a count of 2^24, which leaves epsn unchanged.
+
+Event types
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Condition
+     - Status
+     - Context change
+   * - any, not resident
+     - qpn[23:11] is not 0
+     - NOT_RESIDENT
+     - none, and no context is read or written
+   * - opcode 6 to 15
+     - resident
+     - BAD_OPCODE
+     - none
+   * - SEND, WRITE, READ
+     - state is not RTR or RTS
+     - BAD_STATE
+     - none
+   * - SEND, in sequence
+     - first = 1 and credits = 0
+     - RNR_NAK
+     - nak_count + 1, epsn held
+   * - SEND, in sequence
+     - otherwise
+     - ACK
+     - epsn + 1, credits - 1 if first, msn + 1 if last
+   * - WRITE, in sequence
+     -
+     - ACK
+     - epsn + 1, msn + 1 if last
+   * - READ, in sequence
+     -
+     - ACK
+     - epsn + count, msn + 1
+   * - SEND, WRITE, READ, out of sequence
+     -
+     - NAK_SEQ or DUPLICATE
+     - as in `Sequence check`_
+   * - POST_RECV
+     - state is INIT, RTR or RTS
+     - ACK
+     - credits = min(credits + count, 65535)
+   * - POST_RECV
+     - state is RESET or ERROR
+     - BAD_STATE
+     - none
+   * - MODIFY
+     - new_state > 4 or new_pmtu > 4
+     - BAD_STATE
+     - none
+   * - MODIFY
+     - new_state = RESET
+     - ACK
+     - whole context 0
+   * - MODIFY
+     - otherwise
+     - ACK
+     - state = new_state, epsn = psn, pmtu = new_pmtu, and msn, credits and counters are kept
+   * - QUERY
+     -
+     - ACK
+     - none
+
+MODIFY accepts any state transition. The rows are checked from the top, so a non-resident event with an invalid
+opcode returns NOT_RESIDENT.
+
+Slice pipeline
+--------------
+
+Each slice processes one event per cycle in seven stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0 input
+     - The event is captured at the port, written to the replay log at its slice sequence index (7 bits) and
+       queued in the 6-entry input FIFO.
+   * - I0 issue
+     - The event leaves the input FIFO, which returns one event credit. A window entry is allocated, and the read
+       address is presented to the bank given by the resident index (bank = index[8:7], row = index[6:0]).
+   * - R1 read
+     - The bank's data is selected and registered. The resident index is compared with every older window entry
+       and with the event in F2, and the youngest match is registered. For a READ the response packet count is
+       computed from the length and the pmtu in the bank data.
+   * - F2 forward
+     - The context is selected from the just-updated register, the matched window entry or the registered bank
+       data. F2 runs the sequence check, advances epsn (by 1, or by the READ count), and applies MODIFY's epsn,
+       state and pmtu. Its output is registered as the just-updated copy and written to the window entry.
+   * - C3 counters
+     - credits, msn, nak_count, dup_count, the status and the RNR hold of epsn are computed, with a C3-to-C3 bypass
+       when the event one ahead in C3 has the same resident index. C3 recomputes the READ count with the pmtu that
+       F2 used. The final context is written to the window entry. When C3's epsn differs from F2's, the entry's
+       version is bumped.
+   * - W4 write-back
+     - The version check runs. The context is written to its bank unless the check failed.
+   * - C5 commit
+     - The result enters the 8-entry output queue, and the window entry and replay log entry are freed.
+
+Issue (I0) is the only stage that stalls. New events wait while the window is full, while the output queue has no
+more free entries than there are events in flight, while a replay is pending and while the reset sweep runs.
+Replays themselves issue through I0 ahead of new events.
+
+Forwarding loop
+~~~~~~~~~~~~~~~
+
+The loop that must close in one cycle is F2 alone. Its inputs are all registered: the just-updated register, the
+window entry named by the match registered in R1 (a mux of ``WINDOW_DEPTH`` inputs with a registered select) and the
+registered bank data. It contains a 3-to-1 select of 128 bits, the 24-bit PSN compare and the 24-bit PSN adder, and
+it ends at the just-updated register. The window, the F2 logic and the bank mux are placed together between the
+context macros. In the plan's estimate the loop closes at SS with about 70 ps to spare in RVT cells at a depth of
+8. This figure rests on the typical-only SRAM model and is an estimate.
+
+Speculation and version check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An event two or more places behind its predecessor on the same queue pair reads that predecessor's final context
+from the window, after C3 has run. Only the event directly behind its predecessor reads the just-updated copy from
+F2, before C3 has run. That copy is speculative, because C3 may still change epsn (an RNR_NAK holds it, and a READ
+behind a MODIFY that changed pmtu gets a different count).
+
+Each window entry carries a version. C3 bumps it when its epsn differs from F2's. Exactly the events that read the
+just-updated copy are checked. Such an event compares, at W4, the version it read with the final version of its
+predecessor, which is then in C5. Events that read a final copy from the window or from the bank are not checked.
+
+Squash and replay
+~~~~~~~~~~~~~~~~~
+
+When the version check fails, the event and every younger event in flight on the same queue pair are squashed.
+Each keeps its window entry, which is marked for replay and keeps its age and its replay log index. Their contexts
+are dropped and their bank writes are cancelled. Nothing issues in the cycle of the failed check. The squashed events
+are then fetched from the replay log one at a time, oldest first, and issue through I0 into their own entries,
+ahead of any new event. No new event issues until the last replay has issued. Events of other queue pairs already
+in flight continue and may complete before the replayed events, which is allowed because order between queue pairs
+is free.
+
+The oldest event in flight is never squashed, because it has no predecessor in flight, so every replay makes
+progress. With receive credits available and no MODIFY of pmtu in flight, no event is squashed.
+
+Squashes and replays are not visible at the ports, except in the latency and in the slice counters.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - context
+     - ``fakeregfile_128x64``
+     - 8 per slice
+     - 4 banks of 2 macros, 128 rows of 128 bits, 512 contexts
+   * - replay log
+     - ``fakeregfile_128x64``
+     - 2 per slice
+     - 128 entries of 128 bits, indexed by the slice sequence index
+   * - event buffer
+     - ``fakeregfile_64x64``
+     - 2 in the top
+     - 64 entries of 128 bits
+   * - result buffer
+     - ``fakeregfile_64x64``
+     - 2 in the top
+     - 64 entries of 128 bits
+
+Every macro is used through the wrappers ``qpc_ram_128x64`` and ``qpc_ram_64x64``, with one clock for both ports and
+the write mask tied to all ones. The project has its own behavioural models of both macros, because the kit's model
+has other ports. A read and a write of the same word on the same edge return the old word. The window covers this
+case in the slice, because an entry is freed only at C5, one cycle after its bank write at W4.
+
+The macro Liberty views are typical only. A 10% derate is applied to them at every corner. Read data are valid
+218 ps after the clock and the setup time is 50 ps. Every timing figure that involves a macro is an estimate.
+
+Sizes and margins
+-----------------
+
+Window depth
+~~~~~~~~~~~~
+
+An entry is allocated at I0 and freed at C5, and it can be allocated again in the next cycle. At one event per cycle
+the six stages I0 to C5 hold six events, so a depth of 6 sustains full rate. The depth of 8 leaves room for one more
+pipeline stage and one spare entry. Because issue also requires more free output queue entries than events in
+flight, at most 8 events are ever in flight, and depths above 8 gain nothing unless the output queue grows with them.
+
+Input FIFO and event credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 2
+     - dispatch register loaded, credit spent
+   * - 3
+     - event in the slice port register (S0), passed straight to issue when the input FIFO is empty
+   * - 4
+     - event issued into I0, ``evt_credit`` flop set
+   * - 5
+     - credit counter in the top incremented
+   * - 6
+     - dispatch register loaded on the returned credit
+
+A credit comes back four cycles after it is spent, so four credits let one slice take an event every cycle. The
+input FIFO has 6 entries and the top holds 6 credits per slice after reset, which leaves two credits for a slower
+return. The FIFO must hold the events of all credits while I0 stalls, so its depth equals the number of credits.
+
+Landing FIFO and result credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 9
+     - result sent (``res_valid`` flop set), credit spent
+   * - 10
+     - result in the landing FIFO
+   * - 11
+     - result taken by the merge, ``res_credit`` flop set
+   * - 12
+     - credit in the slice port register
+   * - 13
+     - result sent on the returned credit
+
+The loop is four cycles, so a landing FIFO of 4 entries with 4 credits lets one slice return a result every cycle.
+This holds only if the slice can send in the cycle after its port register has captured the credit. One more
+register in the loop would limit a slice to four results in five cycles.
+
+Output queue
+~~~~~~~~~~~~
+
+Issue requires more free output queue entries than events in flight, so every event in flight has a place in the
+output queue when ``res_ready`` falls, and no event is ever held in W4 or C5. With 8 entries and 6 events in flight at
+full rate, up to two results can wait in the output queue before issue stalls.
+
+Event buffer and evt_ready threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``evt_ready`` is registered from the buffer occupancy that follows the coming edge, so it falls on the edge at which
+the buffer reaches 60 entries. Only the event accepted on that edge can still enter, so three entries are always
+spare.
+
+Replay log
+~~~~~~~~~~
+
+An event holds its log entry from S0 until C5. At most 6 events are in the input FIFO and at most 8 in the window, so
+no more than 15 entries are live, including the one being written. The log has 128 entries, the depth of one macro,
+and a 7-bit index never reaches a live entry.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - event accepted into the input register
+   * - 1
+     - event buffer bypass register
+   * - 2
+     - dispatch register
+   * - 3
+     - slice S0
+   * - 4 to 8
+     - slice I0, R1, F2, C3, W4
+   * - 9
+     - slice C5 and result port register
+   * - 10
+     - landing FIFO
+   * - 11
+     - merge register
+   * - 12
+     - result output register (result buffer bypass), ``res_valid`` high
+
+The latency is 12 cycles against the limit of 14, without contention or squash. The testbench prints it as
+``FIGURE latency_max_cycles``. The sustained workload prints ``FIGURE events_per_cycle``, which must be at least 1.0.
+
+Register ring
+-------------
+
+The ring is a serial shift path through the top node and the four slice nodes, in the order ``ring_in``, top,
+``u_slice0``, ``u_slice1``, ``u_slice2``, ``u_slice3``, ``ring_out``. It has 774 shifting bits: 130 in the top and
+161 in each slice. ``ring_op`` selects one of four operations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ring_op``
+     - Operation
+     - Effect
+   * - 0
+     - idle
+     - nothing
+   * - 1
+     - shift
+     - every segment moves one place toward ``ring_out`` and the ``ring_in`` bit enters the top segment
+   * - 2
+     - capture
+     - every segment loads its node's counter shadows and current enable bits
+   * - 3
+     - update
+     - every node's enable registers take the enable bits of its segment
+
+``ring_in`` and ``ring_op`` are registered at the top's port and again in each node, so an operation sampled at edge
+k acts at edge k + 2, with the ``ring_in`` bit sampled with it. ``ring_out`` is a plain register that shows the bit
+leaving ``u_slice3`` one edge later. The bit layout of each segment is given in the interface description.
+
+Each counter is 32 bits wide, lives in the ``clk`` domain, wraps, counts only while its node's ``count_enable`` is
+1 and is reset by ``rst_n`` alone. Each counter has a shadow copy in the ``ring_clk`` domain. A node refreshes its
+shadows continuously through one four-phase request and acknowledge handshake with two-flop synchronizers. The
+``clk`` side holds a snapshot register while the ring side copies it. Capture therefore never waits, a captured
+value is at most one refresh old, and either domain can be reset alone. During a core reset, and until the first
+refresh after it, the captured counter values are undefined, because the snapshot is cleared while the ring side
+may be copying it. The enables cross into ``clk`` through
+``qpc_sync_2ff``, one bit each, and are treated as quasi-static.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Counters
+   * - top
+     - accepted events, returned results, cycles with ``evt_ready`` low, bus words
+   * - slice
+     - committed events, squashes (failed version checks), replayed events (replays issued), NAKs (committed
+       NAK_SEQ or RNR_NAK), duplicates (committed DUPLICATE)
+
+Idle cycles after ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shadows are refreshed by the ``clk`` side. It loads the snapshot from the counters and raises its request
+while both request and acknowledge are low. The ring side copies the snapshot into the shadows and raises the
+acknowledge, and both then return to low. The ring reset clears the acknowledge and the request synchronizer, but
+not the ``clk`` side, which may have raised a request with a snapshot taken during the reset. Edges below are
+counted from the first ``ring_clk`` edge after ``ring_rst_n`` rises. A crossing is counted as two edges plus one for
+the setup window, and the ``clk`` side's response (two synchronizer flops and the request register, at most
+3.5 ns, or 4.7 ns with the snapshot load) as one ``ring_clk`` edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edges
+     - Step
+   * - 1 to 3
+     - the reset synchronizer releases
+   * - 4 to 5
+     - two distribution stages, after which every ring register is out of reset
+   * - 6 to 8
+     - the request synchronizer refills, and the shadows copy any snapshot that is waiting
+   * - 9
+     - the ``clk`` side sees the acknowledge and drops its request
+   * - 10 to 12
+     - the falling request crosses back and the acknowledge falls
+   * - 13
+     - the ``clk`` side sees the acknowledge low, loads a new snapshot and raises its request
+   * - 14 to 16
+     - the request crosses and the shadows copy the new snapshot
+
+From edge 16 the shadows hold counter values taken after the release. A capture that acts at edge 17 sees them, and
+an operation sampled at edge k acts at k + 2, so the first operation could be sampled at edge 15, after 14 idle
+cycles. The rule of 16 idle cycles leaves two cycles of margin. The first operation after the idle period is sampled
+at edge 17 and acts at edge 19.
+
+In normal operation one refresh takes at most about ten ``ring_clk`` cycles, so a captured counter value is at most
+about 12 cycles old. After the counters have stopped changing for 20 ``ring_clk`` cycles, a capture returns their
+exact values.
+
+Scan and test
+-------------
+
+The block has five shift groups: the top (group 0) and the slices (``u_sliceN`` is group N + 1). Each group has 8
+chains, balanced within 5%, for 40 chains in all. The top uses ``scan_in[7:0]`` and ``scan_out[7:0]``, and
+``u_sliceN`` uses bits 8N + 15 to 8N + 8. A slice of about 5,500 scan flops has chains of about 690 flops.
+
+In shift mode group N receives ``scan_clk`` N steps late. Each slice group has its own ``qpc_delay_line`` of fixed
+cells (one step), placed beside that slice's clock muxes, and the four delay lines are chained, so the four
+identical slices shift at different times. Each step is at
+least 400 ps at FF, including tree skew, and about 800 ps at SS. The largest offset is four steps, 3.2 ns at SS,
+which is below half the 10 ns shift period.
+
+Every slice chain starts at a top flop on the group 0 clock, passes a ``DLLx1`` lockup latch on the same clock and
+then enters the slice. It leaves the slice into a top flop. Every scan port is therefore timed against the group 0
+clock alone, and the latch holds the entering bit for half a period, which covers the largest offset with 1.8 ns to
+spare at SS.
+
+Functional paths between groups (for example the dispatch register into a slice port register) are not captured in
+shift mode, because ``scan_en`` selects the scan input. The shift constraints cut hold on them by a named exception
+with that reason, and the testbench asserts that ``scan_en`` and ``test_mode`` stay high on every shift clock edge. The slice timing
+views are written with ``test_mode`` and ``scan_en`` free, so they hold both the functional and the scan arcs.
+
+Scan flops are swapped in by a script after the floorplan and stitched by location after global placement. Clock
+gates are ``ICGx1`` cells behind ``qpc_clock_gate``, with SE driven by ``scan_en``. No chain ends on the first stage
+of a synchronizer. In the RTL ``scan_out`` is tied to 0.
+
+In capture mode ``ring_in`` and ``ring_op`` are held idle by case analysis and ``ring_out`` is not timed, because
+the tester does not strobe it at capture speed. The ring budgets of 2.0 ns apply in functional mode only.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a rectangle of 136 by 85 um (1.6:1, 11,560 um2). It routes on M1 to M6 and has all pins on its east
+edge, which faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Content
+     - Count
+     - Area (um2)
+   * - scan flops (``SDFHx1``, 0.36 um2)
+     - 5,500
+     - 2,000
+   * - other cells (0.08 um2 on average)
+     - 16,500
+     - 1,300
+   * - ``fakeregfile_128x64`` (8.36 by 33.6 um)
+     - 10
+     - 2,810
+   * - total
+     -
+     - 6,110
+
+The total fills 53% of the core. The macros stand in two rows of five columns along the north and south edges. Each
+column holds one pair, the low half along the south edge and the high half along the north edge. The four context
+banks are the western columns (bank 0 furthest west) and the replay log is the column nearest the port. Every macro
+has its pins toward the east, the north ones turned MY, and a channel of about 10 um beside each column holds the
+interface flops of both its macros. The two rows take 67 um of the 85 um height. The
+window, F2 and bank mux fill the middle band and the region east of the rows, and the input FIFO, output queue and
+ring node sit by the port.
+
+Top
+~~~
+
+The top is 356 by 184 um. The slices form a 2 by 2 array around a vertical spine 80 um wide. The west slices are
+placed R0 and the east slices MY, so all four ports face the spine. A horizontal channel 12 um wide runs between the
+north and south slices on each side and carries the event ports to the west and the result ports to the east. The
+spine holds the bus stages, the event buffer by the west channel, dispatch, the landing FIFOs, the merge, the result
+buffer by the east channel, and the clock muxes and delay lines beside each slice's clock pins. The top routes
+signals on M1 to M7. M8 and M9 carry only power.
+
+A horizontal cut through the spine crosses 1,666 M5 tracks (48 nm pitch) and 1,250 M7 tracks (64 nm pitch), 2,916 in
+all. The bus takes 577 of them and the four slice ports (128 event and 128 result bits each) take 1,024, which leaves
+1,315 tracks (45%). After the M7 power straps about 40% remains for local routing.
+
+Power grid and IR budget
+------------------------
+
+The slice grid uses M1 and M2 rails and M5 and M6 straps on a 4.32 um pitch. The M6 straps are the slice's supply
+pins. The macros' M4 supply bars connect to the M5 straps that cross them. In the top, M7
+straps connect to those pins, and M8 and M9 form a mesh fed from bumps on a 50 um pitch for each rail.
+
+The static IR limit is 3% per rail at 1.25 times each mode's peak power. Static drop is proportional to current, so
+the limit is 3% / 1.25 = 2.4% at peak power. The drops of the two levels add, so the budget is split: 0.8% for the
+slice and 1.6% for the top. IR is analysed at peak power for the functional workload (one event per cycle, a quarter
+of them back to back on one queue pair, bus toggling at 50%) and for the shift simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro power (estimate)
+     - Functional
+     - Shift
+   * - ``fakeregfile_128x64``, each
+     - 2.0 mW
+     - 0.2 mW
+   * - ``fakeregfile_64x64``, each
+     - 1.5 mW
+     - 0.2 mW
+   * - all 44 macros
+     - 86 mW
+     - 8.8 mW
+
+Decisions from the protocol models
+----------------------------------
+
+The ordering and replay rules of the slice were model-checked before the slice RTL was written. The results of the
+Murphi models, the decisions that they forced and the counterexamples turned into tests are in the document Protocol models.
