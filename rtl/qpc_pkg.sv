@@ -1,13 +1,5 @@
 package qpc_pkg;
 
-  localparam int EVENT_BITS = 128;
-  localparam int CONTEXT_BITS = 128;
-  localparam int RESULT_BITS = 128;
-  localparam int PSN_BITS = 24;
-  localparam int QPN_BITS = 24;
-  localparam int INDEX_BITS = 9;
-  localparam int SLICES = 4;
-
   // opcodes
   localparam logic [3:0] OP_SEND = 4'd0;
   localparam logic [3:0] OP_WRITE = 4'd1;
