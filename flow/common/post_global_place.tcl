@@ -1,0 +1,7 @@
+write_def $::env(RESULTS_DIR)/3_3_place_gp.def
+
+# timing after global placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay max -fields {slew cap fanout} -digits 1

@@ -1,0 +1,52 @@
+export DESIGN_NAME     = qpc_top
+export DESIGN_NICKNAME = qpc_top
+export PLATFORM        = asap7
+
+TOP_FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_FLOW_DIR := $(abspath $(TOP_FLOW_DIR)/../common)
+PROJECT_DIR     := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# netlist, constraints, libraries and the slice's views
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/qpc_top/synth/qpc_top.v
+export SDC_FILE            ?= $(PROJECT_DIR)/build/qpc_top/synth/qpc_top.sdc
+export SLICE_LEF           ?= $(PROJECT_DIR)/build/qpc_slice/abstract/qpc_slice.lef
+export SLICE_SLOW_LIB      ?=
+export SLICE_FAST_LIB      ?=
+export ASAP7_USE_VT         = LVT RVT SLVT
+export CORNER               = WC
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_FAST_LIB)
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_LEF)
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY      = fake.*
+
+# floorplan
+export PRE_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS     = $(TOP_FLOW_DIR)/pins.tcl
+
+# macros, taps and grid
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+# rows stop 1 um short of every macro, which keeps its M4 pins free for via stacks
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export TAPCELL_TCL         = $(COMMON_FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(COMMON_FLOW_DIR)/write_floorplan_def.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# placement
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(COMMON_FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(COMMON_FLOW_DIR)/post_detail_place.tcl
+
+# run
+export NUM_CORES = 4
+export OR_SEED   = 7
