@@ -62,9 +62,20 @@
     ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=stream",
+      "+test=squash",
+      "+test=resets",
+      "+test=errors",
+      "+test=ring",
+      "+test=shift",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
