@@ -1,0 +1,115 @@
+# tools
+GATESYN := gatesyn
+LAYPNR := /usr/local/bin/laypnr
+EQCHECK := eqcheck
+SIGNOFF := signoff
+NUM_CORES := 4
+export TMPDIR := /tmp
+
+FLOW_HOME ?= /opt/orfs/flow
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+# sources of a level, from its design file
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# a stamp is rewritten only when the sums of its inputs change, so stages follow content and not dates
+sums = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the flow SDC with the files that it sources written inline, since the flow copies it away from constraints/
+inline_sdc = awk 'function inline(name,  line, file) { while ((getline line < name) > 0) { if (line ~ /^source \[file join \[file dirname \[info script\]\] /) { file = line; sub(/.*\]\] /, "", file); sub(/\]$$/, "", file); inline("constraints/" file) } else print line } close(name) } BEGIN { inline(ARGV[1]) }' $(1)
+
+# cells of a flat netlist by first level of the hierarchy
+unit_counts = awk '/^  [A-Za-z][A-Za-z0-9_]* / && $$1 !~ /^(wire|input|output|inout|assign)$$/ { name = $$2; sub(/^\\/, "", name); unit = index(name, ".") ? substr(name, 1, index(name, ".") - 1) : "(own)"; count[unit]++; total++ } END { for (unit in count) printf "%7d  %s\n", count[unit], unit; printf "%7d  total\n", total }' $(1) | sort -rn
+
+# ORFS with laypnr, one level; the global placer takes its seed from PNR_SEED
+PNR_SEED := 7
+orfs_results = build/$(1)/results/asap7/$(1)/base
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+  WORK_HOME=build/$(1) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) PNR_SEED=$(PNR_SEED) \
+  SYNTH_NETLIST_FILES=build/$(1)/synth/$(1).v SDC_FILE=build/$(1)/synth/$(1).sdc
+
+# the top places the slice's abstract
+qpc_top_views := build/qpc_slice/abstract/qpc_slice.lef
+
+define level_rules
+$(1)_rtl := $$(call design_files,$(1))
+$(1)_synth_inputs := $$($(1)_rtl) designs/$(1).json tools/synth.tcl tools/flow.mk \
+  constraints/qpc_common.sdc $$(wildcard constraints/$(1).*.sdc)
+
+build/$(1)/synth/inputs.sha256: FORCE
+	$$(call sums,$$($(1)_synth_inputs),$$(WINDOW_DEPTH))
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
+	rm -rf build/$(1)/synth/stages
+	printf '%s\n' $$($(1)_rtl) > build/$(1)/synth/$(1).files
+	$(GATESYN) tools/synth.tcl $(1) build/$(1)/synth $$(WINDOW_DEPTH) > build/$(1)/synth/synth.log 2>&1 \
+	  || { tail -20 build/$(1)/synth/synth.log; exit 1; }
+	$$(call inline_sdc,constraints/$(1).flow.sdc) > build/$(1)/synth/$(1).sdc
+	$$(call unit_counts,$$@) > build/$(1)/synth/units.txt
+	grep -h 'FLOW-040' build/$(1)/synth/synth.log
+
+build/$(1)/floorplan/inputs.sha256: build/$(1)/synth/$(1).v $$($(1)_views) FORCE
+	$$(call sums,build/$(1)/synth/$(1).v build/$(1)/synth/$(1).sdc $$($(1)_views) $$(wildcard flow/$(1)/* flow/common/*) tools/export.tcl)
+
+build/$(1)/floorplan/$(1).def: build/$(1)/floorplan/inputs.sha256
+	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects
+	$$(call orfs,$(1)) floorplan > build/$(1)/floorplan/flow.log 2>&1 || { tail -30 build/$(1)/floorplan/flow.log; exit 1; }
+	ODB=$$(call orfs_results,$(1))/2_floorplan.odb DEF=$$@ NETLIST=build/$(1)/floorplan/$(1).v \
+	  $(LAYPNR) -exit -no_splash tools/export.tcl > build/$(1)/floorplan/export.log 2>&1
+
+# global placement, then legal positions
+build/$(1)/place/$(1).gp.def: build/$(1)/floorplan/$(1).def
+	@mkdir -p $$(@D)
+	$$(call orfs,$(1)) -o $$(call orfs_results,$(1))/1_2_yosys.v -o $$(call orfs_results,$(1))/1_2_yosys.sdc \
+	  $$(call orfs_results,$(1))/3_3_place_gp.odb > build/$(1)/place/gp.log 2>&1 || { tail -30 build/$(1)/place/gp.log; exit 1; }
+	ODB=$$(call orfs_results,$(1))/3_3_place_gp.odb DEF=$$@ NETLIST=build/$(1)/place/$(1).gp.v \
+	  $(LAYPNR) -exit -no_splash tools/export.tcl > build/$(1)/place/export_gp.log 2>&1
+
+build/$(1)/place/checks.txt: build/$(1)/place/$(1).def .ci/check_placed.tcl
+	ODB=$$(call orfs_results,$(1))/3_place.odb SDC=build/$(1)/synth/$(1).sdc WORK=build/$(1)/place \
+	  LOGS=build/$(1)/logs/asap7/$(1)/base LIBS="$(SLOW_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib" \
+	  $(LAYPNR) -exit -no_splash .ci/check_placed.tcl > build/$(1)/place/checks.log 2>&1; status=$$$$?; \
+	  grep -E '^(PASS|FAIL)' build/$(1)/place/checks.log | tee $$@.new; test $$$$status -eq 0 && mv $$@.new $$@
+
+build/$(1)/place/$(1).def: build/$(1)/place/$(1).gp.def
+	$$(call orfs,$(1)) -o $$(call orfs_results,$(1))/1_2_yosys.v -o $$(call orfs_results,$(1))/1_2_yosys.sdc \
+	  place > build/$(1)/place/place.log 2>&1 || { tail -30 build/$(1)/place/place.log; exit 1; }
+	ODB=$$(call orfs_results,$(1))/3_place.odb DEF=$$@ NETLIST=build/$(1)/place/$(1).v \
+	  $(LAYPNR) -exit -no_splash tools/export.tcl > build/$(1)/place/export.log 2>&1
+
+# abstract of the placed level, which the level above reads
+build/$(1)/abstract/$(1).lef: build/$(1)/place/$(1).def tools/abstract.tcl
+	@mkdir -p $$(@D)
+	ODB=$$(call orfs_results,$(1))/3_place.odb LEF=$$@ $(LAYPNR) -exit -no_splash tools/abstract.tcl > build/$(1)/abstract/abstract.log 2>&1
+endef
+
+$(foreach level,qpc_slice qpc_top,$(eval $(call level_rules,$(level))))
+
+# equivalence of the slice's placed netlist with its RTL, macros compared at their pins
+# scan_en is held low and the scan outputs, which the RTL ties low, are taken off both sides
+EQCHECK_DIR := build/qpc_slice/equiv
+empty :=
+comma := ,
+EQCHECK_LIBS := $(subst $(empty) $(empty),$(comma) ,$(strip $(foreach lib,$(SLOW_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib,'$(lib)')))
+
+$(EQCHECK_DIR)/result.txt: build/qpc_slice/place/qpc_slice.def build/qpc_slice/synth/inputs.sha256 tools/eqcheck.yaml
+	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	$(GATESYN) ref --top qpc_slice $(addprefix --lib ,$(SLOW_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib) \
+	  --remove-port scan_out -o $(EQCHECK_DIR)/in/ref.v $(qpc_slice_rtl) > $(EQCHECK_DIR)/ref.log 2>&1
+	perl -0pe 's/(module qpc_slice\s*\([^;]*?)(?:,\s*scan_out(?=\s*\))|\bscan_out\s*,\s*)/$$1/s; s/\boutput\s+(\[7:0\]\s*)scan_out\s*;/wire $$1scan_out;/' \
+	  build/qpc_slice/place/qpc_slice.v > $(EQCHECK_DIR)/in/net.v
+	cp -r build/qpc_slice/synth/stages $(EQCHECK_DIR)/in/stages
+	sed -e "s|@LIBS@|$(EQCHECK_LIBS)|" \
+	  -e 's|@TOP@|qpc_slice|g' -e "s|@CLOCKS@|'clk', 'ring_clk'|" -e 's|@THREADS@|$(NUM_CORES)|' \
+	  tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; echo "exit $$status" > result.new; test $$status -eq 0 && mv result.new result.txt
+
+.PHONY: FORCE
+FORCE:
