@@ -25,3 +25,31 @@ sdc = ["constraints/qpc_top.shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/qpc_top.capture.sdc"]
+
+# the hardened slice, read through its placed abstract until its views are written
+[[macro]]
+name = "qpc_slice"
+lef = "build/qpc_slice/abstract/qpc_slice.lef"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# scan ports have no budget in the specification; the tester strobes within 40% of the shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

@@ -1,0 +1,64 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+include tools/flow.mk
+-include model/model.mk
+
+.PHONY: help synth-slice synth-top floorplan-slice floorplan-top gp-slice gp-top place-slice place-top \
+  check-place-slice equiv-slice early-slice early-top check-layout-slice abstract-slice bench-slice bench-top ci
+
+help:
+	@echo "synth-slice synth-top         synthesis of one level (build/LEVEL/synth)"
+	@echo "floorplan-slice floorplan-top floorplan, power grid and scan swap (build/LEVEL/floorplan)"
+	@echo "gp-slice gp-top               global placement and scan stitching (build/LEVEL/place)"
+	@echo "place-slice place-top         placement to legal positions (build/LEVEL/place)"
+	@echo "abstract-slice                the placed slice's LEF for the top"
+	@echo "equiv-slice                 the slice's placed netlist against its RTL"
+	@echo "early-slice early-top         early sign-off of constraints and taps"
+	@echo "ci                            the checks of every landing"
+
+# synthesis
+synth-slice: build/qpc_slice/synth/qpc_slice.v
+synth-top: build/qpc_top/synth/qpc_top.v
+
+# layout
+floorplan-slice: build/qpc_slice/floorplan/qpc_slice.def
+floorplan-top: build/qpc_top/floorplan/qpc_top.def
+gp-slice: build/qpc_slice/place/qpc_slice.gp.def
+gp-top: build/qpc_top/place/qpc_top.gp.def
+place-slice: build/qpc_slice/place/qpc_slice.def
+place-top: build/qpc_top/place/qpc_top.def
+
+# checks on the placed slice
+check-place-slice: build/qpc_slice/place/checks.txt
+equiv-slice: build/qpc_slice/equiv/result.txt
+check-layout-slice: build/qpc_slice/place/qpc_slice.def
+	python3 flow/check_layout.py qpc_slice build/qpc_slice/results/asap7/qpc_slice/base/3_place.def flow/qpc_slice/config.mk
+abstract-slice: build/qpc_slice/abstract/qpc_slice.lef
+
+# early sign-off, on the placed slice and the synthesized top
+early-slice: build/qpc_slice/place/qpc_slice.def
+	$(SIGNOFF) run signoff/qpc_slice.toml -j $(NUM_CORES) --early $< --out build/qpc_slice/early
+early-top: build/qpc_top/synth/qpc_top.v build/qpc_slice/abstract/qpc_slice.lef
+	$(SIGNOFF) run signoff/qpc_top.toml -j $(NUM_CORES) --early $< --out build/qpc_top/early
+
+# configuration, design and testbench of each level
+bench-slice:
+	$(SIGNOFF) run signoff/qpc_slice.toml -j $(NUM_CORES) --only lock,design,bench --out build/qpc_slice/bench
+bench-top:
+	$(SIGNOFF) run signoff/qpc_top.toml -j $(NUM_CORES) --only lock,design,bench --out build/qpc_top/bench
+
+# every step runs, and each one's log stays in build/ci
+CI_STEPS := bench-top bench-slice check-place-slice equiv-slice early-slice early-top check-layout-slice
+ci:
+	@mkdir -p build/ci; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$step ($$((SECONDS - start)) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step ($$((SECONDS - start)) s), build/ci/$$step.log:"; tail -15 build/ci/$$step.log | sed 's/^/    /'; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -1,0 +1,11 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+synth-depth6,qpc_slice,synthesis,4,0,,,,4785,WINDOW_DEPTH 6; 12289 cells; estimate of the layout
+synth-depth7,qpc_slice,synthesis,1,0,,,,4846,WINDOW_DEPTH 7; 12590 cells
+synth-depth8,qpc_slice,synthesis,4,0,,,,4904,WINDOW_DEPTH 8 (default); 12972 cells
+synth-depth9,qpc_slice,synthesis,10,0,,,,4965,WINDOW_DEPTH 9; 13246 cells
+synth-depth10,qpc_slice,synthesis,7,0,,,,5029,WINDOW_DEPTH 10; 13591 cells
+synth-depth11,qpc_slice,synthesis,4,0,,,,5091,WINDOW_DEPTH 11; 14008 cells
+synth-depth12,qpc_slice,synthesis,6,0,,,,5161,WINDOW_DEPTH 12; 14362 cells
+synth-first,qpc_top,synthesis,5,0,,,,2829,slice as black box; 10771 cells
+place-first,qpc_slice,placement,76,0,,,,5516,WINDOW_DEPTH 8; legal placement; flow constraints; ideal clocks; 55% utilization
+place-first,qpc_top,placement,48,0,,,,45289,slices as placed abstracts without timing views; ideal clocks; 77% utilization
