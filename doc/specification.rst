@@ -833,5 +833,5 @@ of them back to back on one queue pair, bus toggling at 50%) and for the shift s
 Decisions from the protocol models
 ----------------------------------
 
-The ordering and replay rules of the slice were model-checked before the slice RTL was written. The results of the
+The ordering and replay rules of the slice are model-checked. The results of the
 Murphi models, the decisions that they forced and the counterexamples turned into tests are in the document Protocol models.
