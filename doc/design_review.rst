@@ -3,9 +3,11 @@ boathook-qpc design review
 
 The architecture was reviewed from the requirements and the plan alone, before any design work. Each finding below
 was shown with a concrete failing case, and the plan was corrected before the specification was written. The
-specification states the corrected design. Bench runs are named as in the testbench
-(workload, latency, stream, squash, resets, errors, ring, shift). Timing runs are named by mode, corner and level. The pipeline model is the Murphi model of the slice pipeline described in
-the document Protocol models.
+specification states the corrected design. Testbench runs are named as the testbench selects them (workload,
+latency, stream, squash, resets, errors, ring, shift, random), and the words in parentheses name the case within
+the run. Timing runs are named by mode, corner and level. Model runs are named as in the document Protocol models
+(section Results): ``qpc_link`` is the message model, ``qpc_pipe``, ``qpc_pipe_five_events`` and ``qpc_pipe_pmtu``
+are runs of the pipeline model, and a run named after a switch is a variant that must fail.
 
 Findings
 --------
@@ -26,26 +28,27 @@ Findings
      - serious
      - The credit returns at I0 and the input FIFO holds 6 events. Each slice has a 4-entry landing FIFO in the
        top that returns result credits.
-     - workload (at least 1.0 events per cycle, then ``res_ready`` toggled), stream
+     - workload (at least 1.0 events per cycle), stream (one queue pair at full rate, then ``res_ready`` held
+       low until every buffer is full), ``qpc_link``
    * - 2
      - 16 KB READs at a 4 KB MTU back to back on one queue pair. F2 forwarded epsn + 1, C3 corrected it to epsn + 4,
        and every following READ failed its check and was replayed into the same failure. The block fell to about
        0.14 events per cycle.
      - serious
      - The response packet count is computed in R1 and added in F2.
-     - stream (back-to-back READs, squash counter stays 0)
+     - squash (48 back-to-back READs at pmtu 4, squash counter stays 0), ``qpc_pipe_pmtu``
    * - 3
      - Two SENDs on a queue pair without receive credit. F2 advanced epsn, C3 held it for the RNR_NAK, but only a
        READ bumped the version. The second SEND passed its check and was acknowledged past the refused one.
      - serious
      - C3 bumps the version whenever its epsn differs from F2's.
-     - squash (back-to-back SENDs with no receive credit), pipeline model
+     - squash (SEND behind an RNR NAK), ``qpc_pipe``, ``qpc_pipe_no_rnr_bump``
    * - 4
      - A ``clk`` reset cleared the bus valid flops, and the two words in flight and every word during the reset
        were lost without any ready to tell the parser.
      - serious
      - The bus stages have no reset.
-     - resets (a bus word in every cycle across a ``rst_n`` pulse)
+     - resets (a bus word in every cycle across a ``rst_n`` pulse), random
    * - 5
      - ``rst_n`` fell just after an edge with ``evt_valid`` and ``evt_ready`` high. The ready flop stayed high to the
        next edge, the sender retired the event and the block reset it.
@@ -59,15 +62,16 @@ Findings
      - serious
      - Every register of a domain leaves reset on the same edge, and ``ring_op`` stays idle for 16 ``ring_clk``
        cycles after ``ring_rst_n`` rises.
-     - ring (capture and update in the first allowed cycle), resets (an event in the first cycle after a reset
-       ends)
+     - ring (capture after the ring reset), resets (an event in the first allowed cycle after a ``clk`` reset, an
+       update in the first allowed cycle after a ring reset), ``qpc_link``, ``qpc_link_credits_dropped``
    * - 7
      - In capture mode the ring flops run on ``clk``, and a 2.0 ns input delay against a 1.176 ns period left
        -0.86 ns.
      - serious
      - The ring budgets apply in functional mode only. In capture mode ``ring_in`` and ``ring_op`` are held idle by
        case analysis and ``ring_out`` is not timed, with that reason written in the constraints.
-     - capture-mode timing at SS and FF on the flat hierarchy
+     - capture-mode timing at SS and FF on the flat hierarchy, shift (traffic in capture mode with the ring ports
+       idle)
    * - 8
      - In shift mode the dispatch register (group 0) feeds slice port registers on a later clock. About 130 inputs
        per slice missed hold by 0.4 to 1.6 ns at FF, and repairing them would have slowed functional paths. The
@@ -76,33 +80,33 @@ Findings
      - Hold on these paths is cut in shift mode by a named exception, because ``scan_en`` selects the scan input,
        and a testbench assertion checks it. The clock muxes are in the top, and the slice views are written with
        ``test_mode`` and ``scan_en`` free.
-     - shift-mode timing at FF on the flat hierarchy, shift
+     - shift-mode timing at FF on the flat hierarchy, shift (scan shift with the mode-pin assertion)
    * - 9
      - Issue was to wait while a replay was pending, but replays issue through I0, so the replay never issued.
      - minor
      - Only new events wait. Replays issue ahead of them.
-     - squash
+     - squash (RNR NAK burst with new events waiting), ``qpc_pipe``, ``qpc_pipe_five_events``
    * - 10
      - A duplicate READ at PSN 100 with epsn 110 had its packet count applied and moved epsn to 113.
      - minor
      - The count is added only for an in-sequence READ.
-     - errors (duplicate READ)
+     - squash (duplicate READ), errors (duplicates back to back with in-sequence events), ``qpc_pipe_pmtu``
    * - 11
      - A squashed event still wrote its stale context at W4, and its own replay then read it from the bank.
      - minor
      - A failed check cancels the bank write.
-     - squash (a later event on the queue pair reads the bank after the window has drained)
+     - squash (read after squash, a QUERY after the window has drained), ``qpc_pipe``
    * - 12
      - The version check of an event two behind its predecessor compared against a window entry that had been
        freed and allocated again.
      - minor
      - Only an event that read the just-updated copy is checked, against its predecessor while it is in C5.
-     - squash, pipeline model
+     - squash, random, ``qpc_pipe``, ``qpc_pipe_check_any_copy``
    * - 13
      - The slice cell area of 3,000 um2 did not fill 53% of 136 by 85 um.
      - minor
      - The cell area is derived from the flop count (5,500 scan flops, 3,300 um2 in all).
-     - slice floorplan check after the first synthesis (utilization)
+     - layout check of the placed slice (utilization), superseded by finding 19
 
 Checked without finding a fault
 -------------------------------
@@ -115,7 +119,8 @@ at a window depth of 8, an estimate that rests on the typical-only SRAM model.
 Changes after the review
 ------------------------
 
-Later changes to the architecture are checked in the same way and listed here.
+Later changes to the architecture are checked in the same way and listed here. Findings 15 and 16 refine the plan's
+wording of squash and replay, and the specification states the refined rule.
 
 .. list-table::
    :header-rows: 1
@@ -127,10 +132,48 @@ Later changes to the architecture are checked in the same way and listed here.
      - Fix or reason
      - Covered by
    * - 14
-     - The fix of finding 2 takes pmtu from the bank data in R1, but a MODIFY still in flight ahead of it on the same
-       queue pair can change pmtu. A READ behind it got a count for the old MTU, and the event after the READ forwarded a wrong
-       epsn.
+     - The fix of finding 2 takes pmtu from the bank data in R1, but a MODIFY ahead on the same queue pair can
+       change pmtu. A READ issued up to four cycles after the MODIFY reads the bank before the MODIFY's write, so
+       its count is for the old MTU. This holds also for a READ two to four cycles behind, which takes the final
+       copy from the window, so recounting only a READ that took the just-updated copy is not enough.
      - serious
-     - C3 recomputes the count with the pmtu that F2 used and bumps the version when its epsn differs from F2's, so
-       the READ's own result is right and the event behind it is replayed.
-     - squash (MODIFY of pmtu followed by back-to-back READs), pipeline model
+     - C3 recounts every in-sequence READ with the pmtu that F2 used and bumps the version when its epsn differs
+       from F2's, so the READ's own result is right and an event that took its just-updated copy is replayed.
+     - squash (READ behind MODIFY), ``qpc_pipe_pmtu``, ``qpc_pipe_no_read_recount``
+   * - 15
+     - The plan freed the window entries of squashed events. Six SENDs without receive credit on one queue pair
+       squash several events at once, and some again during their replay. With the entries freed, the log
+       indices and the order of the pending replays have no place to be kept, and a replay allocated to any free
+       entry becomes the youngest entry, behind events that arrived after it.
+     - minor
+     - A squashed entry is not freed. It is marked REPLAY, keeps its age and log index, stays counted among the
+       events in flight and is reissued into itself, oldest first.
+     - squash (RNR NAK burst with new events waiting), ``qpc_pipe``, ``qpc_pipe_five_events``
+   * - 16
+     - The plan let issue continue in the cycle of a failed check. A SEND of the same queue pair issued in that
+       cycle was not squashed, read stale data from the bank and committed ahead of the older event waiting for
+       replay.
+     - serious
+     - Nothing issues in the cycle of a failed check, and the replay fetch restarts, so the first replay issues two
+       cycles after the check.
+     - squash (RNR NAK burst), ``qpc_pipe``, ``qpc_pipe_issue_in_squash_cycle``
+   * - 17
+     - An event four cycles behind its predecessor reads the bank on the edge of the predecessor's write and gets
+       the old word. It matches the predecessor in C5 and reads its entry in F2, one cycle after C5 freed it.
+     - minor
+     - A freed entry keeps its context until its next C3 write, and R1 matches LIVE entries including the one in
+       C5.
+     - random, ``qpc_pipe`` (no read of an undefined value)
+   * - 18
+     - The shift step of 12 delay cells, needed for 400 ps at FF with tree skew, is about 1.1 ns at SS, not the
+       800 ps of the plan. The largest offset of four steps is about 4.4 ns, not 3.2 ns.
+     - minor
+     - The offset stays below half the 10 ns shift period, with about 0.6 ns left for the lockup latches.
+     - shift-mode timing at SS and FF on the flat hierarchy, shift
+   * - 19
+     - The synthesized slice has 4,513 flops and 12,972 cells, not 5,500 and 22,000. Its cells and macros take
+       5,273 um2, which fills only 46% of 136 by 85 um.
+     - minor
+     - The slice core is sized from the synthesized netlist with scan flops for 53%, which gives a 128.4 by 81.0 um
+       die at 54.0%. The top shrinks with it to 341.3 by 178.2 um.
+     - layout check of the placed slice (utilization)

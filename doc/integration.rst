@@ -1,10 +1,10 @@
 boathook-qpc integration notes
 ==============================
 
-boathook-qpc is delivered as one hard block, ``qpc_top``, of 356 by 184 um in ASAP7. It contains four placed copies
-of the hardened partition ``qpc_slice``. The NIC carries two instances of the block, one per port, and the two are
-independent. The function, formats and timing of the block are given in the specification
-and every port and ring register in the interface description.
+boathook-qpc is delivered as one hard block, ``qpc_top``, of 341.3 by 178.2 um in ASAP7. It contains four placed
+copies of the hardened partition ``qpc_slice``. The NIC carries two instances of the block, one per port, and the
+two are independent. The function, formats and timing of the block are given in the specification and every port and
+ring register in the interface description.
 
 Pins and edges
 --------------
@@ -56,7 +56,8 @@ Pins and edges
 The delays are the share of the 1.176 ns cycle that is spent outside the block, with a minimum of 0 for hold. The
 ``evt_ready`` and ``res_valid`` outputs include the reset gate. Each port is registered next to its edge inside the
 block, so the chip sees a short flop-to-pin path on every signal. The payload bus enters at the south edge, where the
-receive parser sits, and leaves at the north edge toward the host DMA engine, two cycles later.
+receive parser sits, and leaves at the north edge toward the host DMA engine, two cycles later. The bus has no
+reset, so after power-up ``bus_out_valid`` is unknown until ``bus_in_valid`` has been driven for two cycles.
 
 Clocks and muxing
 -----------------
@@ -67,7 +68,9 @@ functional skew within 100 ps.
 
 Each of the five shift groups (the top and the four slices) has its own pair of clock muxes in the top. The core
 mux selects the delayed ``scan_clk`` when ``test_mode`` and ``scan_en`` are both 1, and ``clk`` otherwise. The ring
-mux selects ``ring_clk`` in functional mode, ``clk`` in capture mode and the delayed ``scan_clk`` in shift mode.
+mux is fed from the core mux and selects it when ``test_mode`` is 1, and ``ring_clk`` otherwise. The ring
+registers thus run on ``ring_clk`` in functional mode, ``clk`` in capture mode and the delayed ``scan_clk`` in shift
+mode.
 ``test_mode`` and ``scan_en`` must change only while the clocks are stopped. In capture mode the ring pins must be
 held at 0 and ``ring_out`` is not valid.
 
@@ -78,9 +81,10 @@ The block has 40 scan chains, 8 per shift group, balanced within 5% in each grou
 ``scan_out[7:0]`` serve the top, and bits 8N + 15 to 8N + 8 serve ``u_sliceN``. Every chain begins and ends at a top
 flop on the group 0 clock, so all scan pins are timed against the undelayed ``scan_clk``.
 
-The block staggers its own shift groups, so the tester needs no staggered clocks. Group N shifts N steps after the
-top, each step at least 400 ps at FF and about 800 ps at SS. The largest offset is 3.2 ns at SS, below half the 10 ns
-period, and lockup latches at every slice chain's entry absorb it.
+The block staggers its own shift groups, so the tester needs no staggered clocks. Four cascaded delay lines of 12
+cells each make group N shift N steps after the top, each step about 0.52 ns at FF (at least 400 ps with tree skew)
+and about 1.1 ns at SS. The largest offset is about 4.4 ns at SS, below half the 10 ns period, and lockup latches at
+every slice chain's entry absorb it.
 
 Resets
 ------
@@ -91,7 +95,8 @@ to one ``clk`` period. Each must be held low for at least four edges of its runn
 every register. A reset of one domain leaves the other domain and the payload bus running. In test modes
 ``test_mode`` bypasses the synchronizers and the reset pins act directly.
 
-After ``rst_n`` rises the block clears its contexts, and ``evt_ready`` rises about 140 ``clk`` cycles later. The
+After ``rst_n`` rises the block clears its contexts, and ``evt_ready`` rises 141 ``clk`` edges later (142 when
+the release misses the synchronizer's first flop). The
 sender must wait for ``evt_ready``. After ``ring_rst_n`` rises, ``ring_op`` must stay idle for 16 ``ring_clk``
 cycles with ``clk`` running and out of reset.
 
@@ -125,8 +130,9 @@ Power
 -----
 
 The block has one supply, with the nets ``VDD`` and ``VSS``. The slice's supply pins are M6 straps on a 4.32 um
-pitch. The top connects to them with M7 straps and forms a mesh on M8 and M9, which the chip feeds from bumps on a
-50 um pitch for each rail, about 26 bumps per rail over the block. The block routes no signals on M8 and M9.
+pitch. The top's M7 straps land on them, and M8 and M9 form a mesh with one strap per rail every 50 um, under the
+bumps that the chip places on a 50 um pitch for each rail, about 24 bumps per rail over the block. The block routes
+no signals on M8 and M9.
 
 The static IR drop limit is 3% per rail at 1.25 times the peak power of each mode, which is 2.4% at peak. The block
 splits it into 0.8% for the slice and 1.6% for the top, measured from the bumps. IR drop is analysed for the

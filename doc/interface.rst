@@ -225,13 +225,13 @@ flop at the port and every output is driven by a flop.
      - in
      - static per mode
      - east
-     - test mode
+     - test mode, not used by the slice logic
    * - ``scan_in``
      - 8
      - in
      - ``clk`` (shift mode)
      - east
-     - chain inputs from the top's lockup latches
+     - chain inputs from the top's lockup latches, connected when scan is inserted
    * - ``scan_out``
      - 8
      - out
@@ -289,8 +289,12 @@ An event is transferred on every rising ``clk`` edge at which ``evt_valid`` and 
 
 * ``rst_n`` is asserted (at once, without waiting for an edge),
 * the reset sweep runs or any slice has not yet returned all 6 event credits after a reset,
-* the event buffer has four or fewer free entries,
+* 60 or more events are stored in the event buffer after the last edge (the input, read and output registers are
+  not counted),
 * ``evt_enable`` is 0, as seen through its synchronizer.
+
+After a ``clk`` reset ``evt_ready`` rises at the 141st ``clk`` edge after ``rst_n`` rises, or one edge later when
+the release misses the synchronizer's first flop. An event offered on the next edge is accepted.
 
 Results
 ~~~~~~~
@@ -309,24 +313,28 @@ Payload bus
 
 The bus has no handshake and no reset. The word and valid bit captured at edge n are driven on ``bus_out_data``
 and ``bus_out_valid`` after edge n + 1 and are captured by the receiver at edge n + 2. ``bus_out_data`` is
-meaningful only while ``bus_out_valid`` is high. Neither reset nor any ring operation affects the bus.
+meaningful only while ``bus_out_valid`` is high. Neither reset nor any ring operation affects the bus. After
+power-up ``bus_out_valid`` is unknown until ``bus_in_valid`` has been driven for two cycles.
 
 Slice credits
 ~~~~~~~~~~~~~
 
 The top sends an event to a slice (``evt_valid`` high for one cycle) only when it holds an event credit for that
 slice. It starts with none. After a reset sweep the slice returns 6 credits with 6 ``evt_credit`` pulses, one per
-cycle, and afterwards one pulse for each event that leaves its input FIFO. The slice sends a result only when it
-holds a result credit. It starts with none, and the top sends 4 ``res_credit`` pulses, one per cycle, from the
-first cycle after reset, then one for each result that leaves the slice's landing FIFO. A credit spent and a credit
-returned on the same edge leave the counter unchanged.
+cycle, and afterwards one pulse on the edge after each event issues from its input FIFO, an event that passes the
+empty FIFO included. The slice sends a result only when it holds a result credit. Its result credit counter is
+cleared by reset and counts every ``res_credit`` pulse, those that arrive during the sweep included. The top sends 4
+``res_credit`` pulses, one per cycle, from the first cycle after reset, then one for each result that leaves the
+slice's landing FIFO. A result credit can be spent in the cycle after it reaches the slice's port register. A credit
+spent and a credit returned on the same edge leave the counter unchanged.
 
 Ring
 ~~~~
 
 ``ring_in`` and ``ring_op`` are sampled on every ``ring_clk`` edge. An operation sampled at edge k acts at edge
 k + 2, with the ``ring_in`` bit sampled with it. Operations may follow each other in consecutive cycles in any
-order. ``ring_op`` must be idle while ``ring_rst_n`` is asserted and for 16 ``ring_clk`` cycles after it rises.
+order. ``ring_op`` must be idle while ``ring_rst_n`` is asserted and for 16 ``ring_clk`` cycles after it rises, so
+the first operation is sampled at the 17th ``ring_clk`` edge after ``ring_rst_n`` rises.
 
 Every segment shifts toward ``ring_out``. The ring position of a bit is its distance from ``ring_out``: bit 0 of
 ``u_slice3`` is position 0 and bit 129 of the top segment is position 773. After a capture sampled at edge k, the
@@ -411,7 +419,7 @@ The slice segment has 161 bits. Its ring position is the segment bit plus the ba
      - base + 1 to base + 32
      - 32
      - 0 (core reset)
-     - committed events (results sent, any status)
+     - committed events (results committed at C5, any status, NOT_RESIDENT included)
    * - [64:33]
      - base + 33 to base + 64
      - 32
@@ -437,7 +445,10 @@ Counters wrap at 2^32. A counter counts only while its node's ``count_enable`` i
 synchronizer. A captured counter value comes from the node's shadow, which is refreshed continuously. It is a value
 that the counter held shortly before the capture, and the counters of different nodes are not sampled at one
 instant. After the counters have stopped changing for 20 ``ring_clk`` cycles, a capture returns their exact values.
-During a core reset, and until the first refresh after it, the captured counter values are undefined.
+During a core reset, and until the first refresh after it, the captured counter values are undefined. The
+counters restart from 0 on the fifth ``clk`` edge after ``rst_n`` rises (or the sixth, as for ``evt_ready``), so
+the count of cycles with ``evt_ready`` low after a reset includes the reset sweep, and the bus word count includes
+the words that pass from that edge on.
 
 Where requests meet
 -------------------
@@ -464,10 +475,21 @@ Where requests meet
      - independent, because a NOT_RESIDENT event neither reads, forwards nor writes a context
    * - window entry
      - entry freed at C5 and a new allocation at I0
-     - the entry can be allocated from the cycle after it is freed
+     - the entry can be allocated from the cycle after it is freed. It keeps its context until the new event's C3
+       writes it, so an event that matched the old occupant in C5 still reads that context in F2.
+   * - window entry
+     - failed version check
+     - the squashed entries are kept as REPLAY with their age and log index and are reissued into the same
+       entries, oldest first, starting two cycles after the check
    * - issue (I0)
      - replay pending and a new event waiting
      - the replay issues first, and new events wait until the last replay has issued
+   * - issue (I0)
+     - failed version check and any event ready to issue
+     - nothing issues in that cycle, neither a replay nor a new event
+   * - queue pair
+     - READ issued up to four cycles after a MODIFY of pmtu on its queue pair
+     - the READ's count uses the new pmtu, whichever copy of the context it took
    * - context bank
      - bank write at W4 and bank read at I0 to the same row on the same edge
      - the read returns the old word, and the event takes the new context from the window, where the writer
@@ -477,19 +499,27 @@ Where requests meet
      - no event issues during the sweep
    * - replay log
      - write at S0 and replay read
-     - never the same entry, because an entry stays live from S0 to C5 and at most 15 are live
+     - never the same entry, because an entry stays live from S0 to its commit and at most
+       6 + ``WINDOW_DEPTH`` are live
    * - event buffer
      - write and read on one edge
      - an empty buffer is bypassed by a register, so no read returns the entry being written
    * - output queue
      - results while ``res_ready`` is low
-     - every event in flight has an output queue entry reserved at issue, so nothing stalls after I0
+     - every event in flight, squashed ones included, has an output queue entry reserved at issue, so nothing
+       stalls after I0
+   * - merge
+     - result buffer nearly full
+     - the merge moves a result only when the result buffer has room, and the landing FIFO holds the rest
    * - merge
      - results in several landing FIFOs in one cycle
      - one result per cycle, round robin over the slices, and the order between slices is free
    * - credit counters
      - credit spent and credit returned on one edge
      - both counted, the count is unchanged
+   * - result credit register
+     - initial credits after reset and credits of results leaving a landing FIFO
+     - never at once, because no event reaches a slice before ``evt_ready`` has risen
    * - ring node
      - capture while counters change
      - the capture returns shadow values, each at most one refresh old

@@ -326,7 +326,7 @@ must state them.
        result therefore reaches the issue enable in the same cycle. It is a compare of one version bit against a
        registered value.
      - ``qpc_pipe_issue_in_squash_cycle``
-   * - A window entry keeps its context when C5 frees it, until the entry's next F2 writes it. An event whose I0
+   * - A window entry keeps its context when C5 frees it, until the entry's next C3 writes it. An event whose I0
        bank read meets its predecessor's W4 write on one edge matches that predecessor in C5 and reads its entry
        in F2 in the cycle after it was freed.
      - ``qpc_pipe``, undefined-read check

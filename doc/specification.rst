@@ -21,21 +21,26 @@ Levels and instances
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Own cells (synthesized)
+     - Flops
      - SRAM macros
    * - Partition
      - ``qpc_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 22,000
+     - 12,972
+     - 4,513
      - 10 ``fakeregfile_128x64`` (8 context, 2 replay log)
    * - Top
      - ``qpc_top``
      - one
-     - 14,000
+     - 10,771
+     - 4,893
      - 4 ``fakeregfile_64x64`` (2 event buffer, 2 result buffer)
 
 The slice is hardened once and placed four times. Its one parameter is ``WINDOW_DEPTH``, the number of window
-entries, which is 8 and may be set from 6 to 12. The block contains about 102,000 placed cells and 44 macros.
+entries, which is 8 and may be set from 6 to 12. The block contains 44 macros and about 63,000 synthesized cells
+(4 x 12,972 + 10,771), well below the first estimate of 102,000 cells, because both the flop count and the cells
+per flop came out lower than estimated. Placement adds taps, buffers and the clock tree to these counts.
 
 Clocks, resets and modes
 ------------------------
@@ -86,17 +91,28 @@ The three clocks are asynchronous to each other. The block has three modes, chos
      - ``clk``
      - ``clk``
 
-Every clock mux is in the top, behind the ``qpc_clock_mux`` wrapper, with one pair (core and ring) for each of the
-five shift groups. A slice has only the clock ports ``clk`` and ``ring_clk`` and is clocked the same way in every
-mode, so its timing views hold in every mode. ``test_mode`` and ``scan_en`` must change only while the clocks are
-stopped. In capture mode the ring logic runs on ``clk``, so it is kept to one or two logic levels between registers.
+Every clock mux is in the top, behind the ``qpc_clock_mux`` wrapper, with one pair for each of the five shift
+groups. The core mux of group g selects the group's delayed ``scan_clk`` when ``test_mode`` and ``scan_en`` are both
+1, and ``clk`` otherwise. The ring mux sits behind it and selects the output of the core mux when ``test_mode`` is
+1, and ``ring_clk`` otherwise. A slice has only the clock ports ``clk`` and ``ring_clk`` and is clocked the same way
+in every mode, so its timing views hold in every mode. The slice logic does not use ``test_mode`` and ``scan_in``,
+because scan is inserted after synthesis and the slice has no synchronizer for test mode to bypass. ``test_mode``
+and ``scan_en`` must change only while the clocks are stopped. In capture mode the ring logic runs on ``clk``, so it
+is kept to one or two logic levels between registers. Events and results are processed normally in capture mode
+while the ring ports are held idle.
 
 Each clock domain has one active-low reset pin: ``rst_n`` for ``clk`` and ``ring_rst_n`` for ``ring_clk``. The top
 synchronizes each reset once in ``qpc_reset_sync`` (two flops, asynchronous assertion, synchronous release). The
 synchronized reset then passes through exactly two register stages to every register of its domain. In the top
 these are two top registers. For a slice they are one top register and the slice's port register. The whole domain
 therefore leaves reset on one edge. Below the synchronizers every register has a synchronous reset, because the
-ASAP7 scan flops have no asynchronous reset. In test modes ``test_mode`` bypasses the synchronizers.
+ASAP7 scan flops have no asynchronous reset. In test modes ``test_mode`` bypasses the synchronizers. Data registers
+(event and result data, buffer entries, dispatch and landing FIFO data and the payload bus) have no reset and are
+meaningful only with their valid bit.
+
+Counting from the first ``clk`` edge after ``rst_n`` rises as edge 1, the synchronizer output rises after edge 2 and
+every register of the domain acts on its inputs again from edge 5. One edge more is possible when the release misses
+the synchronizer's first flop.
 
 ``evt_ready`` and ``res_valid`` are ANDed with the output of the ``rst_n`` synchronizer, which falls as soon as
 ``rst_n`` is asserted. No transfer therefore completes on the first edge of a reset.
@@ -116,9 +132,13 @@ A reset of one domain leaves the other domain running.
        result buffer. ``evt_ready`` and ``res_valid`` fall at once. The counters return to 0. Each slice writes
        zeros to all 512 contexts in a sweep of 128 cycles (four banks in parallel), so every queue pair returns to
        state RESET. After the sweep each slice returns its 6 event credits, one per cycle. The top returns 4 result
-       credits to each slice, one per cycle, from the first cycle after reset. ``evt_ready`` stays low until every
-       slice's credit counter has reached 6 once since reset, about 140 cycles after ``rst_n`` rises. The
-       enables and the ring segments keep their values, and the shadows follow the counters at the next refresh.
+       credits to each slice, one per cycle, from the first cycle after reset. A slice's result credit counter is
+       cleared by the reset and counts every ``res_credit`` pulse, including those that arrive during its sweep.
+       ``evt_ready`` stays low until every slice's credit counter has reached 6 once since reset. The sweep
+       writes at edges 5 to 132, the 6 ``evt_credit`` pulses leave at edges 133 to 138 and ``evt_ready`` rises
+       at edge 141. The counters restart from 0 at edge 5, so the count of cycles with ``evt_ready`` low
+       includes the sweep. The enables and the ring segments keep their values, and the shadows follow the
+       counters at the next refresh.
    * - ``ring_rst_n`` alone
      - The enables (``evt_enable`` and each node's ``count_enable``) return to 1, every shift segment and every
        shadow returns to 0 and the ring operation registers return to idle. The counters keep their values and keep
@@ -141,35 +161,43 @@ The top contains the following units, in the order that an event passes them.
    * - Unit
      - Function
    * - event input register
-     - Placed near the west edge. Captures ``evt_data`` when ``evt_valid`` and ``evt_ready`` are both high.
+     - Placed near the west edge. Loads ``evt_data`` on every edge, and its valid bit is set when ``evt_valid``
+       and ``evt_ready`` are both high.
    * - event buffer
-     - 64 entries of 128 bits in two ``fakeregfile_64x64`` side by side, used as a FIFO. A register bypasses it
-       while it is empty. ``evt_ready`` is a register and falls when the buffer has four or fewer free entries or
-       when ``evt_enable`` is 0.
+     - 64 entries of 128 bits in two ``fakeregfile_64x64`` side by side, used as a FIFO, with a read register
+       and an output register outside the 64 entries. The output register takes an event directly while the
+       memory is empty. ``evt_ready`` is a register, set by the rule in `Event buffer and evt_ready threshold`_.
    * - dispatch
      - Steers the event at the buffer head by its queue-pair number (QPN). The slice is QPN[1:0]. Each slice has a
        dispatch register beside its port and an event credit counter, which is 0 after reset and counts the
        credits that the slice returns. An event is sent only against a credit. The head event waits while its
-       slice has no credit, and the events behind it wait with it.
+       slice has no credit, and the events behind it wait with it. This cannot deadlock, because every slice
+       drains without waiting for another.
    * - landing FIFOs
-     - One 4-entry FIFO per slice. One result credit is returned to the slice for each entry that leaves.
+     - One 4-entry FIFO per slice. One result credit is returned to the slice for each entry that leaves. The 4
+       initial credits after reset and the returned credits share one pulse register. They cannot collide,
+       because no event reaches a slice before ``evt_ready`` has risen, so the FIFO stays empty while the
+       initial credits leave.
    * - merge
-     - Takes the landing FIFOs round robin into the result buffer.
+     - Takes the landing FIFOs round robin into the result buffer. It moves a result only when the result buffer
+       has room, by the same rule as ``evt_ready``.
    * - result buffer
-     - 64 entries of 128 bits in two ``fakeregfile_64x64``, bypassed while empty. It drives ``res_valid`` and
-       ``res_data`` from a register near the east edge.
+     - 64 entries of 128 bits in two ``fakeregfile_64x64``, with the same read and output registers as the event
+       buffer. The output register near the east edge drives ``res_valid`` and ``res_data``.
    * - payload bus stages
      - Two flop stages for ``bus_in_valid`` and the 576 data bits, with no reset. Stage 1 is placed along the
        south edge and stage 2 along the north edge, so the middle cycle carries the wire across the block.
+       ``bus_out_valid`` is unknown after power-up until ``bus_in_valid`` has been driven for two cycles.
    * - top ring node
      - Holds the top counters and the enables ``evt_enable`` and ``count_enable``.
    * - clock muxes and delay lines
      - One pair of clock muxes per shift group and one shift delay line per slice, beside the slice's clock pins.
 
-No combinational path crosses a partition boundary. Every slice output is driven by a flop, and every slice input is
-captured by a flop at the port. Results of one queue pair stay in order because a queue pair always maps to the same
-slice, the slice commits in order per queue pair and the landing FIFO and result buffer are FIFOs. The order of
-results of different queue pairs is free.
+The data registers of dispatch, the landing FIFOs and the bus stages are clocked through ``qpc_clock_gate`` cells,
+with ``scan_en`` as the test enable. No combinational path crosses a partition boundary. Every slice output is
+driven by a flop, and every slice input is captured by a flop at the port. Results of one queue pair stay in order
+because a queue pair always maps to the same slice, the slice commits in order per queue pair and the landing FIFO
+and result buffer are FIFOs. The order of results of different queue pairs is free.
 
 Formats
 -------
@@ -424,65 +452,103 @@ Each slice processes one event per cycle in seven stages.
    * - Stage
      - Work
    * - S0 input
-     - The event is captured at the port, written to the replay log at its slice sequence index (7 bits) and
-       queued in the 6-entry input FIFO.
+     - The event is captured in the slice port register, written to the replay log at its slice sequence index
+       (7 bits) and queued in the 6-entry input FIFO. An event that finds the FIFO empty is offered to issue in
+       the same cycle.
    * - I0 issue
-     - The event leaves the input FIFO, which returns one event credit. A window entry is allocated, and the read
-       address is presented to the bank given by the resident index (bank = index[8:7], row = index[6:0]).
+     - The event leaves the input FIFO. A window entry is allocated, and the read address is presented to the
+       bank given by the resident index (bank = index[8:7], row = index[6:0]). ``evt_credit`` is set on the edge
+       that ends the issue cycle.
    * - R1 read
-     - The bank's data is selected and registered. The resident index is compared with every older window entry
-       and with the event in F2, and the youngest match is registered. For a READ the response packet count is
-       computed from the length and the pmtu in the bank data.
+     - The bank's data is selected and registered. The resident index is compared with the window entries, and
+       the match is registered as described in `Speculation and version check`_. For a READ the response packet
+       count less one is computed from the length and the pmtu in the bank data and registered.
    * - F2 forward
      - The context is selected from the just-updated register, the matched window entry or the registered bank
-       data. F2 runs the sequence check, advances epsn (by 1, or by the READ count), and applies MODIFY's epsn,
-       state and pmtu. Its output is registered as the just-updated copy and written to the window entry.
+       data. F2 runs the sequence check, advances epsn (by 1, or by the READ count, added as R1's count less one
+       with a carry in), and applies MODIFY's epsn, state and pmtu. Its epsn, state and pmtu are registered as
+       the just-updated copy, together with the version of its entry. F2 writes nothing to the window.
    * - C3 counters
      - credits, msn, nak_count, dup_count, the status and the RNR hold of epsn are computed, with a C3-to-C3 bypass
-       when the event one ahead in C3 has the same resident index. C3 recomputes the READ count with the pmtu that
-       F2 used. The final context is written to the window entry. When C3's epsn differs from F2's, the entry's
+       for an event that took the just-updated copy. C3 recounts every in-sequence READ with the pmtu that F2
+       used. The final context is written to the window entry. When C3's epsn differs from F2's, the entry's
        version is bumped.
    * - W4 write-back
-     - The version check runs. The context is written to its bank unless the check failed.
+     - The version check runs. Every resident event that passes its check writes its context to its bank,
+       QUERY and the error statuses included. A failed check cancels the write.
    * - C5 commit
-     - The result enters the 8-entry output queue, and the window entry and replay log entry are freed.
+     - The result enters the 8-entry output queue, from which it can leave in the same cycle, and the window
+       entry is freed.
 
-Issue (I0) is the only stage that stalls. New events wait while the window is full, while the output queue has no
-more free entries than there are events in flight, while a replay is pending and while the reset sweep runs.
-Replays themselves issue through I0 ahead of new events.
+An event is six cycles in the slice, from the slice port register (edge 3 of `Latency`_) to the result port
+register (edge 9).
+
+Issue (I0) is the only stage that stalls. A new event waits while any of the following holds:
+
+* no window entry is free,
+* the events in flight plus the results in the output queue number 8 or more,
+* a replay is pending,
+* a version check fails in this cycle,
+* the reset sweep runs.
+
+The events in flight are those issued and not yet committed, so an entry that waits for replay counts as one. Only
+the last two conditions hold back a replay. A non-resident event passes through the pipeline without a bank read or
+write and is never matched, bumped or squashed.
 
 Forwarding loop
 ~~~~~~~~~~~~~~~
 
 The loop that must close in one cycle is F2 alone. Its inputs are all registered: the just-updated register, the
 window entry named by the match registered in R1 (a mux of ``WINDOW_DEPTH`` inputs with a registered select) and the
-registered bank data. It contains a 3-to-1 select of 128 bits, the 24-bit PSN compare and the 24-bit PSN adder, and
-it ends at the just-updated register. The window, the F2 logic and the bank mux are placed together between the
+registered bank data. It contains a 3-to-1 select of 128 bits, the 24-bit PSN compare and the 24-bit PSN adder with
+its carry in, and it ends at the just-updated register. The just-updated register holds only epsn, state and pmtu,
+so only these fields close the loop. An event that takes it gets credits, msn and the counters from the C3-to-C3
+bypass one cycle later. The window, the F2 logic and the bank mux are placed together between the
 context macros. In the plan's estimate the loop closes at SS with about 70 ps to spare in RVT cells at a depth of
 8. This figure rests on the typical-only SRAM model and is an estimate.
 
 Speculation and version check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An event two or more places behind its predecessor on the same queue pair reads that predecessor's final context
-from the window, after C3 has run. Only the event directly behind its predecessor reads the just-updated copy from
-F2, before C3 has run. That copy is speculative, because C3 may still change epsn (an RNR_NAK holds it, and a READ
-behind a MODIFY that changed pmtu gets a different count).
+In R1 an event is matched against the LIVE window entries of its queue pair that are older than itself, the entry
+in C5 included. The event in F2 takes precedence, and otherwise the youngest matching entry is taken. An event
+directly behind its predecessor therefore takes the just-updated copy from F2, before C3 has run. An event two or
+more places behind reads the predecessor's final context from the window, because the predecessor is in C3 or later
+when the match is registered and its entry is read in F2 after C3 has written it. An event with no match takes the
+bank data.
 
-Each window entry carries a version. C3 bumps it when its epsn differs from F2's. Exactly the events that read the
-just-updated copy are checked. Such an event compares, at W4, the version it read with the final version of its
-predecessor, which is then in C5. Events that read a final copy from the window or from the bank are not checked.
+An entry freed at C5 keeps its context until its next C3 write, which comes no earlier than three cycles after it
+is allocated again. An event four cycles behind its predecessor matches the predecessor in C5 and reads its entry
+in F2 in the cycle after it was freed. Its bank read met the predecessor's write on one edge and returned the old
+word, so the window copy is the right one.
+
+The just-updated copy is speculative, because C3 may still change epsn. An RNR_NAK holds epsn, and a READ counted
+with a pmtu that a MODIFY ahead of it has changed gets a different count. A READ issued up to four cycles after a
+MODIFY on its queue pair reads the bank before the MODIFY's write, so R1 counts with the old pmtu whichever copy F2
+takes. C3 therefore recounts every in-sequence READ with the pmtu of the context that F2 used, and the READ's own
+result is correct from C3.
+
+Each window entry carries a version of one bit. C3 bumps it when its epsn differs from F2's. Exactly the events that
+read the just-updated copy are checked. Such an event registers the version of its predecessor's entry when it
+takes the copy, while the predecessor is in F2, and compares it at W4 with that entry's version, while the
+predecessor is in C5. Only the predecessor's C3 can change the
+version in between, so one bit is enough. Events that read a final copy from the window or from the bank are not
+checked.
 
 Squash and replay
 ~~~~~~~~~~~~~~~~~
 
 When the version check fails, the event and every younger event in flight on the same queue pair are squashed.
-Each keeps its window entry, which is marked for replay and keeps its age and its replay log index. Their contexts
-are dropped and their bank writes are cancelled. Nothing issues in the cycle of the failed check. The squashed events
-are then fetched from the replay log one at a time, oldest first, and issue through I0 into their own entries,
-ahead of any new event. No new event issues until the last replay has issued. Events of other queue pairs already
-in flight continue and may complete before the replayed events, which is allowed because order between queue pairs
-is free.
+A squashed entry is not freed. It is marked REPLAY and keeps its age and its replay log index, so it stays counted
+among the events in flight and keeps its place in the output queue. The contexts of the squashed events are dropped
+and the failing event's bank write is cancelled. Nothing issues in the cycle of the failed check, neither a replay
+nor a new event, and a replay fetch under way is restarted.
+
+The squashed events are fetched from the replay log one at a time, oldest first by age. The log is read in the
+cycle before issue, so the first replay issues two cycles after the failed check, and the replays then issue one per
+cycle. A replay issues through I0 into its own entry, keeps its original age and reads the bank again. No new event
+issues until the last replay has issued. Events of other queue pairs already in flight continue and may complete
+before the replayed events, which is allowed because order between queue pairs is free.
 
 The oldest event in flight is never squashed, because it has no predecessor in flight, so every replay makes
 progress. With receive credits available and no MODIFY of pmtu in flight, no event is squashed.
@@ -519,7 +585,8 @@ Memories
 Every macro is used through the wrappers ``qpc_ram_128x64`` and ``qpc_ram_64x64``, with one clock for both ports and
 the write mask tied to all ones. The project has its own behavioural models of both macros, because the kit's model
 has other ports. A read and a write of the same word on the same edge return the old word. The window covers this
-case in the slice, because an entry is freed only at C5, one cycle after its bank write at W4.
+case in the slice, because the writer is still in its entry in C5 when the reader is matched in R1 (see
+`Speculation and version check`_).
 
 The macro Liberty views are typical only. A 10% derate is applied to them at every corner. Read data are valid
 218 ps after the clock and the setup time is 50 ps. Every timing figure that involves a macro is an estimate.
@@ -531,9 +598,29 @@ Window depth
 ~~~~~~~~~~~~
 
 An entry is allocated at I0 and freed at C5, and it can be allocated again in the next cycle. At one event per cycle
-the six stages I0 to C5 hold six events, so a depth of 6 sustains full rate. The depth of 8 leaves room for one more
-pipeline stage and one spare entry. Because issue also requires more free output queue entries than events in
-flight, at most 8 events are ever in flight, and depths above 8 gain nothing unless the output queue grows with them.
+the six stages I0 to C5 hold six events, so a depth of 6 sustains full rate. The issue rule keeps the events in
+flight plus the queued results below the output queue's 8 entries, so no more than 8 entries are ever allocated and
+a ninth to twelfth entry would never be used. ``WINDOW_DEPTH`` is therefore 8, which leaves two entries for one more
+pipeline stage should timing need it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WINDOW_DEPTH``
+     - Slice cells (synthesized)
+     - Slice flops
+   * - 6
+     - 12,289
+     - 4,254
+   * - 8
+     - 12,972
+     - 4,513
+   * - 12
+     - 14,362
+     - 5,063
+
+Each entry adds about 350 cells and 135 flops. No depth reaches the first estimate of 22,000 cells per slice, and
+depth 12 would add cells that serve no function.
 
 Input FIFO and event credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -548,7 +635,7 @@ Input FIFO and event credits
    * - 3
      - event in the slice port register (S0), passed straight to issue when the input FIFO is empty
    * - 4
-     - event issued into I0, ``evt_credit`` flop set
+     - event issued into I0, ``evt_credit`` flop set (also for an event passed straight from S0)
    * - 5
      - credit counter in the top incremented
    * - 6
@@ -557,6 +644,7 @@ Input FIFO and event credits
 A credit comes back four cycles after it is spent, so four credits let one slice take an event every cycle. The
 input FIFO has 6 entries and the top holds 6 credits per slice after reset, which leaves two credits for a slower
 return. The FIFO must hold the events of all credits while I0 stalls, so its depth equals the number of credits.
+After a reset the 6 credits reach the top about 136 cycles after the slice leaves reset, 128 of them for the sweep.
 
 Landing FIFO and result credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -577,30 +665,36 @@ Landing FIFO and result credits
    * - 13
      - result sent on the returned credit
 
-The loop is four cycles, so a landing FIFO of 4 entries with 4 credits lets one slice return a result every cycle.
-This holds only if the slice can send in the cycle after its port register has captured the credit. One more
-register in the loop would limit a slice to four results in five cycles.
+A result credit can be spent in the cycle after it reaches the slice port register. The loop is then four cycles,
+so a landing FIFO of 4 entries with 4 credits lets one slice return a result every cycle. One more register in the
+loop would limit a slice to four results in five cycles.
 
 Output queue
 ~~~~~~~~~~~~
 
-Issue requires more free output queue entries than events in flight, so every event in flight has a place in the
-output queue when ``res_ready`` falls, and no event is ever held in W4 or C5. With 8 entries and 6 events in flight at
-full rate, up to two results can wait in the output queue before issue stalls.
+A new event issues only while the events in flight plus the queued results number fewer than 8, so every event in
+flight has a place in the output queue when ``res_ready`` falls, and no event is ever held in W4 or C5. Squashed
+events keep their count until they commit. With 8 entries and 6 events in flight at full rate, up to two results
+can wait in the output queue before issue stalls.
 
 Event buffer and evt_ready threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``evt_ready`` is registered from the buffer occupancy that follows the coming edge, so it falls on the edge at which
-the buffer reaches 60 entries. Only the event accepted on that edge can still enter, so three entries are always
-spare.
+The occupancy counts only the events written to the memory. The input register, the read register and the output
+register are outside the 64 entries. ``evt_ready`` is high after edge k when fewer than 60 events are stored after
+that edge, ``evt_enable`` is 1 as seen through its synchronizer and every slice has returned its 6 credits once
+since reset. With one event accepted on every edge, the event in the input register when ``evt_ready`` falls is
+still written, so at most 61 events are stored and three entries are always spare. The merge moves a result into
+the result buffer under the same rule, registered one edge ahead of the move.
 
 Replay log
 ~~~~~~~~~~
 
-An event holds its log entry from S0 until C5. At most 6 events are in the input FIFO and at most 8 in the window, so
-no more than 15 entries are live, including the one being written. The log has 128 entries, the depth of one macro,
-and a 7-bit index never reaches a live entry.
+An event holds its log entry from S0 until it commits at C5, including any replay. Entries are freed by the
+wrap-around of the 7-bit index, with no pointer of their own. The event credits bound the events in S0 and the input
+FIFO to 6, and the window bounds the rest to ``WINDOW_DEPTH``, so at most 6 + ``WINDOW_DEPTH`` entries are live (14
+at depth 8, 18 at depth 12). The log has 128 entries, the depth of one macro, so the index of a new event never
+reaches a live entry.
 
 Latency
 ~~~~~~~
@@ -629,8 +723,10 @@ Latency
    * - 12
      - result output register (result buffer bypass), ``res_valid`` high
 
-The latency is 12 cycles against the limit of 14, without contention or squash. The testbench prints it as
-``FIGURE latency_max_cycles``. The sustained workload prints ``FIGURE events_per_cycle``, which must be at least 1.0.
+The latency is counted from the edge that accepts the event to the edge that sets ``res_valid``. It is 12 cycles
+against the limit of 14, without contention or squash. The testbench prints it as ``FIGURE latency_max_cycles``. The
+sustained workload prints ``FIGURE events_per_cycle``, which must be at least 1.0. On the RTL the latency run gives
+12 cycles and the workload run 1.000 events per cycle.
 
 Register ring
 -------------
@@ -662,13 +758,14 @@ The ring is a serial shift path through the top node and the four slice nodes, i
 k acts at edge k + 2, with the ``ring_in`` bit sampled with it. ``ring_out`` is a plain register that shows the bit
 leaving ``u_slice3`` one edge later. The bit layout of each segment is given in the interface description.
 
-Each counter is 32 bits wide, lives in the ``clk`` domain, wraps, counts only while its node's ``count_enable`` is
-1 and is reset by ``rst_n`` alone. Each counter has a shadow copy in the ``ring_clk`` domain. A node refreshes its
-shadows continuously through one four-phase request and acknowledge handshake with two-flop synchronizers. The
-``clk`` side holds a snapshot register while the ring side copies it. Capture therefore never waits, a captured
-value is at most one refresh old, and either domain can be reset alone. During a core reset, and until the first
-refresh after it, the captured counter values are undefined, because the snapshot is cleared while the ring side
-may be copying it. The enables cross into ``clk`` through
+Each counter is 32 bits wide, lives in the ``clk`` domain, wraps, counts only while its node's ``count_enable`` is 1
+and is reset by ``rst_n`` alone. The committed events counter counts every result, NOT_RESIDENT included. Each
+counter has a shadow copy in the ``ring_clk`` domain. A node refreshes its shadows continuously through one
+four-phase request and acknowledge handshake with two-flop synchronizers. The ``clk`` side holds a snapshot register
+while the ring side copies it. Capture therefore never waits, a captured value is at most one refresh old, and
+either domain can be reset alone. During a core reset, and until the first refresh after it, the captured counter
+values are undefined, because the snapshot is cleared while the ring side may be copying it. The one copy that such
+a reset meets can be inconsistent, and the next refresh corrects it. The enables cross into ``clk`` through
 ``qpc_sync_2ff``, one bit each, and are treated as quasi-static.
 
 .. list-table::
@@ -727,23 +824,25 @@ Scan and test
 
 The block has five shift groups: the top (group 0) and the slices (``u_sliceN`` is group N + 1). Each group has 8
 chains, balanced within 5%, for 40 chains in all. The top uses ``scan_in[7:0]`` and ``scan_out[7:0]``, and
-``u_sliceN`` uses bits 8N + 15 to 8N + 8. A slice of about 5,500 scan flops has chains of about 690 flops.
+``u_sliceN`` uses bits 8N + 15 to 8N + 8. A slice of 4,513 flops has chains of about 565 flops.
 
-In shift mode group N receives ``scan_clk`` N steps late. Each slice group has its own ``qpc_delay_line`` of fixed
-cells (one step), placed beside that slice's clock muxes, and the four delay lines are chained, so the four
-identical slices shift at different times. Each step is at
-least 400 ps at FF, including tree skew, and about 800 ps at SS. The largest offset is four steps, 3.2 ns at SS,
-which is below half the 10 ns shift period.
+In shift mode group N receives ``scan_clk`` N steps late. Each slice group has its own ``qpc_delay_line`` of 12
+``HB4xp67`` cells (one step), placed beside that slice's clock muxes. The four lines are cascaded: group 0 takes
+``scan_clk`` directly and the line of group g is fed from that of group g - 1, so the four identical slices shift at
+different times. One cell delays about 43 ps at FF and 92 ps at SS (Liberty tables), so one step is about 0.52 ns at
+FF and 1.1 ns at SS. With tree skew each step must keep at least 400 ps at FF. The largest offset is four steps,
+about 4.4 ns at SS, which is below half the 10 ns shift period. Placement measures the steps.
 
 Every slice chain starts at a top flop on the group 0 clock, passes a ``DLLx1`` lockup latch on the same clock and
 then enters the slice. It leaves the slice into a top flop. Every scan port is therefore timed against the group 0
-clock alone, and the latch holds the entering bit for half a period, which covers the largest offset with 1.8 ns to
-spare at SS.
+clock alone, and the latch holds the entering bit for half a period, which covers the largest offset with about
+0.6 ns to spare at SS.
 
 Functional paths between groups (for example the dispatch register into a slice port register) are not captured in
 shift mode, because ``scan_en`` selects the scan input. The shift constraints cut hold on them by a named exception
-with that reason, and the testbench asserts that ``scan_en`` and ``test_mode`` stay high on every shift clock edge. The slice timing
-views are written with ``test_mode`` and ``scan_en`` free, so they hold both the functional and the scan arcs.
+with that reason, and the testbench asserts that ``scan_en`` and ``test_mode`` stay high on every shift clock edge.
+The slice timing views are written with ``test_mode`` and ``scan_en`` free, so they hold both the functional and the
+scan arcs.
 
 Scan flops are swapped in by a script after the floorplan and stitched by location after global placement. Clock
 gates are ``ICGx1`` cells behind ``qpc_clock_gate``, with SE driven by ``scan_en``. No chain ends on the first stage
@@ -758,8 +857,9 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is a rectangle of 136 by 85 um (1.6:1, 11,560 um2). It routes on M1 to M6 and has all pins on its east
-edge, which faces the spine.
+The slice core is sized from the synthesized netlist with its flops counted as scan flops, for 53% utilization at
+an aspect of 1.6:1, and the core rows are snapped to the site grid. The slice routes on M1 to M6 and has all pins on
+its east edge, which faces the spine.
 
 .. list-table::
    :header-rows: 1
@@ -767,36 +867,47 @@ edge, which faces the spine.
    * - Content
      - Count
      - Area (um2)
-   * - scan flops (``SDFHx1``, 0.36 um2)
-     - 5,500
-     - 2,000
-   * - other cells (0.08 um2 on average)
-     - 16,500
-     - 1,300
+   * - cells with scan flops (depth 8)
+     - 12,972
+     - 2,464
    * - ``fakeregfile_128x64`` (8.36 by 33.6 um)
      - 10
-     - 2,810
+     - 2,809
    * - total
      -
-     - 6,110
+     - 5,273
 
-The total fills 53% of the core. The macros stand in two rows of five columns along the north and south edges. Each
+.. list-table::
+   :header-rows: 1
+
+   * - Slice as built
+     - Value
+   * - core
+     - 126.2 by 78.8 um
+   * - die (1.08 um margin)
+     - 128.4 by 81.0 um, 1.58:1
+   * - utilization at floorplan
+     - 54.0%
+   * - middle band between the macro rows
+     - 11.6 um
+
+The macros stand in two rows of five columns along the north and south edges. Each
 column holds one pair, the low half along the south edge and the high half along the north edge. The four context
 banks are the western columns (bank 0 furthest west) and the replay log is the column nearest the port. Every macro
-has its pins toward the east, the north ones turned MY, and a channel of about 10 um beside each column holds the
-interface flops of both its macros. The two rows take 67 um of the 85 um height. The
-window, F2 and bank mux fill the middle band and the region east of the rows, and the input FIFO, output queue and
-ring node sit by the port.
+has its pins toward the east, turned MY, and a channel of about 10 um beside each column holds the interface flops
+of both its macros. The two rows take 67.2 um of the 78.8 um core height. The window, F2 and bank mux fill the
+middle band and the region east of the rows, and the input FIFO, output queue and ring node sit by the port.
 
 Top
 ~~~
 
-The top is 356 by 184 um. The slices form a 2 by 2 array around a vertical spine 80 um wide. The west slices are
-placed R0 and the east slices MY, so all four ports face the spine. A horizontal channel 12 um wide runs between the
-north and south slices on each side and carries the event ports to the west and the result ports to the east. The
-spine holds the bus stages, the event buffer by the west channel, dispatch, the landing FIFOs, the merge, the result
-buffer by the east channel, and the clock muxes and delay lines beside each slice's clock pins. The top routes
-signals on M1 to M7. M8 and M9 carry only power.
+The top die is 341.3 by 178.2 um. It is derived from the slice abstract: two slices and the spine side by side, and
+two slices and a channel one above the other, snapped to the macro grid. The slices form a 2 by 2 array around a
+vertical spine 80 um wide. The west slices are placed R0 and the east slices MY, so all four ports face the spine. A
+horizontal channel 11.88 um wide runs between the north and south slices on each side and carries the event ports to
+the west and the result ports to the east. The spine holds the bus stages, the event buffer by the west channel,
+dispatch, the landing FIFOs, the merge, the result buffer by the east channel, and the clock muxes and delay lines
+beside each slice's clock pins. The top routes signals on M1 to M7. M8 and M9 carry only power.
 
 A horizontal cut through the spine crosses 1,666 M5 tracks (48 nm pitch) and 1,250 M7 tracks (64 nm pitch), 2,916 in
 all. The bus takes 577 of them and the four slice ports (128 event and 128 result bits each) take 1,024, which leaves
@@ -805,14 +916,18 @@ all. The bus takes 577 of them and the four slice ports (128 event and 128 resul
 Power grid and IR budget
 ------------------------
 
-The slice grid uses M1 and M2 rails and M5 and M6 straps on a 4.32 um pitch. The M6 straps are the slice's supply
-pins. The macros' M4 supply bars connect to the M5 straps that cross them. In the top, M7
-straps connect to those pins, and M8 and M9 form a mesh fed from bumps on a 50 um pitch for each rail.
+The slice grid uses M1 and M2 rails, M5 straps on a 2.16 um pitch and M6 straps on a 4.32 um pitch. Most of the
+slice's drop builds up along the M2 rails between straps, and the 2.16 um pitch halves it against 4.32 um. The M6
+straps are the slice's supply pins. The macros' M4 supply bars connect to the M5 straps that cross them. In the top,
+the M7 straps land on the slice's M6 pins, and M8 and M9 form a mesh with one strap per rail every 50 um, under the
+bumps on a 50 um pitch.
 
 The static IR limit is 3% per rail at 1.25 times each mode's peak power. Static drop is proportional to current, so
 the limit is 3% / 1.25 = 2.4% at peak power. The drops of the two levels add, so the budget is split: 0.8% for the
 slice and 1.6% for the top. IR is analysed at peak power for the functional workload (one event per cycle, a quarter
-of them back to back on one queue pair, bus toggling at 50%) and for the shift simulation.
+of them back to back on one queue pair, bus toggling at 50%) and for the shift simulation. A first analysis of the
+slice at the typical corner, with guessed activity, gives 0.26%. It is an estimate until the workload's activity is
+used.
 
 .. list-table::
    :header-rows: 1
@@ -833,5 +948,22 @@ of them back to back on one queue pair, bus toggling at 50%) and for the shift s
 Decisions from the protocol models
 ----------------------------------
 
-The ordering and replay rules of the slice are model-checked. The results of the
-Murphi models, the decisions that they forced and the counterexamples turned into tests are in the document Protocol models.
+The credit rules between top and slices and the ordering and replay rules of the slice pipeline were model-checked
+before the RTL was written. The models forced the following rules, each stated above in its own section:
+
+* A slice's result credit counter counts the ``res_credit`` pulses that arrive during its sweep.
+* The merge moves a result only when the result buffer has room, and a result credit returns when its result
+  leaves the landing FIFO.
+* Nothing issues in the cycle of a failed version check, so a younger event of the queue pair cannot pass an older
+  one that waits for replay.
+* An event that took the just-updated copy is checked against its predecessor's entry in C5, never against an entry
+  that it read from the window.
+* R1 matches LIVE entries only, the entry in C5 included, and a freed entry keeps its context until its next C3
+  write.
+* A version of one bit is enough.
+* A squashed event keeps its entry as REPLAY, with its age and log index, and replays issue oldest first.
+* C3 recounts every in-sequence READ with the pmtu that F2 used.
+* C3 bumps the version whenever its epsn differs from F2's, an RNR hold included.
+
+The model runs, their sizes, what they leave out and the counterexamples turned into testbench cases are given in
+the document Protocol models.
