@@ -15,11 +15,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "qpc_tb",
     "files": [
@@ -40,14 +58,41 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
-    "instance": "dut.u_slice0"
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=stream",
+      "+test=squash",
+      "+test=resets",
+      "+test=errors",
+      "+test=ring",
+      "+test=shift",
+      "+test=model_cases",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ],
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/qpc_ref_pkg.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/qpc_slice/config.mk", "sdc": ["constraints/qpc_slice.flow.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/qpc_slice/config.mk",
+    "sdc": [
+      "constraints/qpc_slice.flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

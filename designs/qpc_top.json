@@ -73,6 +73,7 @@
       "+test=errors",
       "+test=ring",
       "+test=shift",
+      "+test=model_cases",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"
@@ -82,7 +83,8 @@
   "model": "tb/qpc_ref_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "qpc_slice"
   ],
   "platform": "asap7",
   "flow": {
