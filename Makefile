@@ -6,13 +6,17 @@ include tools/flow.mk
 -include model/model.mk
 
 .PHONY: help synth-slice synth-top floorplan-slice floorplan-top gp-slice gp-top place-slice place-top \
-  check-place-slice equiv-slice early-slice early-top check-layout-slice abstract-slice bench-slice bench-top ci
+  cts-slice route-slice gds-slice views-slice check-place-slice equiv-slice early-slice early-top check-layout-slice abstract-slice bench-slice bench-top ci
 
 help:
 	@echo "synth-slice synth-top         synthesis of one level (build/LEVEL/synth)"
 	@echo "floorplan-slice floorplan-top floorplan, power grid and scan swap (build/LEVEL/floorplan)"
 	@echo "gp-slice gp-top               global placement and scan stitching (build/LEVEL/place)"
 	@echo "place-slice place-top         placement to legal positions (build/LEVEL/place)"
+	@echo "cts-slice                     clock tree and repair over it (build/qpc_slice/cts)"
+	@echo "route-slice                   global and detailed routes, filler cells (build/qpc_slice/route)"
+	@echo "gds-slice                     final DEF, netlist and GDS (build/qpc_slice/final)"
+	@echo "views-slice                   LEF and slow and fast Liberty of the routed slice (build/qpc_slice/views)"
 	@echo "abstract-slice                the placed slice's LEF for the top"
 	@echo "equiv-slice                 the slice's placed netlist against its RTL"
 	@echo "early-slice early-top         early sign-off of constraints and taps"
@@ -29,6 +33,12 @@ gp-slice: build/qpc_slice/place/qpc_slice.gp.def
 gp-top: build/qpc_top/place/qpc_top.gp.def
 place-slice: build/qpc_slice/place/qpc_slice.def
 place-top: build/qpc_top/place/qpc_top.def
+cts-slice: build/qpc_slice/cts/qpc_slice.def
+route-slice: build/qpc_slice/route/qpc_slice.def
+gds-slice: build/qpc_slice/final/qpc_slice.gds
+
+# hand-off views
+views-slice: build/qpc_slice/views/qpc_slice.lef build/qpc_slice/views/qpc_slice_slow.lib build/qpc_slice/views/qpc_slice_fast.lib
 
 # checks on the placed slice
 check-place-slice: build/qpc_slice/place/checks.txt
@@ -45,9 +55,9 @@ early-top: build/qpc_top/synth/qpc_top.v build/qpc_slice/abstract/qpc_slice.lef
 
 # configuration, design and testbench of each level
 bench-slice:
-	$(SIGNOFF) run signoff/qpc_slice.toml -j $(NUM_CORES) --only lock,design,bench --out build/qpc_slice/bench
+	$(SIGNOFF) run signoff/qpc_slice.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/qpc_slice/bench
 bench-top:
-	$(SIGNOFF) run signoff/qpc_top.toml -j $(NUM_CORES) --only lock,design,bench --out build/qpc_top/bench
+	$(SIGNOFF) run signoff/qpc_top.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/qpc_top/bench
 
 # every step runs, and each one's log stays in build/ci
 CI_STEPS := bench-top bench-slice check-place-slice equiv-slice early-slice early-top check-layout-slice

@@ -1,4 +1,4 @@
-# openroad -no_init -exit layout_image.tcl, with LEFS, DEF, IMAGE, WIDTH, SHOW_LAYERS and DENSITY in the environment
+# openroad -no_init -exit layout_image.tcl, with LEFS, DEF, IMAGE, WIDTH, SHOW_LAYERS, DENSITY and ROUTES in the environment
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -11,7 +11,13 @@ foreach layer [[ord::get_db_tech] getLayers] {
     lappend options -display_option [list "Layers/[$layer getName]" false]
   }
 }
-lappend options -display_option {Nets/Signal false}
+
+# a routed picture shows the signal wires and leaves the grid out
+if { [info exists ::env(ROUTES)] && $::env(ROUTES) } {
+  lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+} else {
+  lappend options -display_option {Nets/Signal false}
+}
 
 # cells of a large die come out under a pixel, so the placement density is drawn over them
 if { [info exists ::env(DENSITY)] && $::env(DENSITY) } {

@@ -44,8 +44,34 @@ export MAX_ROUTING_LAYER     = M6
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(COMMON_FLOW_DIR)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(SLICE_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(COMMON_FLOW_DIR)/post_detail_place.tcl
+
+# scan
+export SCAN_CHAINS = 8
+
+# clock tree
+# the skew bound keeps the port registers within the clock check's 30 ps of the mean arrival
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_slew 60
+export PRE_CTS_TCL  = $(COMMON_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
+export FLOW_SDC_FILE = $(PROJECT_DIR)/build/qpc_slice/synth/qpc_slice.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+# in both test modes one clock drives clk and ring_clk, so the ring tree is delayed to the core's
+export BALANCE_CLOCK_PORTS = ring_clk clk
+
+# timing repair
+# the margin covers the 4 to 6 ps by which hold inside the slice reads worse in the top's flat timing
+# 15 ps took 2,800 hold buffers, mostly on scan hops that met hold by a few picoseconds
+export HOLD_SLACK_MARGIN = 8
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW_DIR)/post_detail_route.tcl
+export POST_FILLCELL_TCL     = $(COMMON_FLOW_DIR)/post_fillcell.tcl
+
+# final
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW_DIR)/post_final_report.tcl
 
 # run
 export NUM_CORES = 4
