@@ -113,3 +113,44 @@ $(EQCHECK_DIR)/result.txt: build/qpc_slice/place/qpc_slice.def build/qpc_slice/s
 
 .PHONY: FORCE
 FORCE:
+
+# slice from the placement on: clock tree, routes, GDS and hand-off views
+slice_results := $(call orfs_results,qpc_slice)
+slice_orfs = $(call orfs,qpc_slice) -o $(slice_results)/1_2_yosys.v -o $(slice_results)/1_2_yosys.sdc
+
+build/qpc_slice/cts/qpc_slice.def: build/qpc_slice/place/qpc_slice.def
+	@mkdir -p $(@D)
+	$(slice_orfs) cts > build/qpc_slice/cts/cts.log 2>&1 || { tail -30 build/qpc_slice/cts/cts.log; exit 1; }
+	cp $(slice_results)/4_cts.def $@
+
+# the global router's congestion and slack are printed before the detailed router starts
+build/qpc_slice/route/qpc_slice.def: build/qpc_slice/cts/qpc_slice.def
+	@mkdir -p $(@D)
+	$(slice_orfs) $(slice_results)/5_1_grt.odb > build/qpc_slice/route/grt.log 2>&1 || { tail -30 build/qpc_slice/route/grt.log; exit 1; }
+	grep -h 'GRT-9010\|GRT-9011\|Total  \|worst slack' build/qpc_slice/logs/asap7/qpc_slice/base/5_1_grt.log
+	$(slice_orfs) route > build/qpc_slice/route/route.log 2>&1 || { tail -30 build/qpc_slice/route/route.log; exit 1; }
+	cp $(slice_results)/5_3_fillcell.def $@
+
+build/qpc_slice/final/qpc_slice.gds: build/qpc_slice/route/qpc_slice.def
+	@mkdir -p $(@D)
+	$(slice_orfs) finish > build/qpc_slice/final/finish.log 2>&1 || { tail -30 build/qpc_slice/final/finish.log; exit 1; }
+	cp $(slice_results)/6_final.def build/qpc_slice/final/qpc_slice.def
+	cp $(slice_results)/6_final.v build/qpc_slice/final/qpc_slice.v
+	cp $(slice_results)/6_final.gds $@
+	cp build/qpc_slice/reports/asap7/qpc_slice/base/scan_chains_final.txt build/qpc_slice/final/scan_chains.txt
+
+build/qpc_slice/final/qpc_slice.def: build/qpc_slice/final/qpc_slice.gds
+
+# hand-off views of the routed slice, one corner a session
+slice_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(LIB_DIR)/fakeregfile_128x64.lib
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+
+build/qpc_slice/views/qpc_slice.lef: build/qpc_slice/final/qpc_slice.gds tools/abstract.tcl
+	@mkdir -p $(@D)
+	ODB=$(slice_results)/6_final.odb LEF=$@ $(LAYPNR) -exit -no_splash tools/abstract.tcl > build/qpc_slice/views/lef.log 2>&1
+
+build/qpc_slice/views/qpc_slice_%.lib: build/qpc_slice/final/qpc_slice.gds flow/qpc_slice/views.tcl flow/qpc_slice/views.sdc
+	@mkdir -p $(@D)
+	TIMING_VIEWS=1 ODB=$(slice_results)/6_final.odb CORNER=$* LIBS="$(call slice_corner_libs,$*)" \
+	  SDC=flow/qpc_slice/views.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules LIB=$@ \
+	  $(LAYPNR) -exit -no_splash flow/qpc_slice/views.tcl > build/qpc_slice/views/$*.log 2>&1 || { tail -20 build/qpc_slice/views/$*.log; exit 1; }
