@@ -9,3 +9,6 @@ synth-depth12,qpc_slice,synthesis,6,0,,,,5161,WINDOW_DEPTH 12; 14362 cells
 synth-first,qpc_top,synthesis,5,0,,,,2829,slice as black box; 10771 cells
 place-first,qpc_slice,placement,76,0,,,,5516,WINDOW_DEPTH 8; legal placement; flow constraints; ideal clocks; 55% utilization
 place-first,qpc_top,placement,48,0,,,,45289,slices as placed abstracts without timing views; ideal clocks; 77% utilization
+cts-first,qpc_slice,cts,21,0,-248,,,,"register files on leaf nets, ring_clk root 125 ps early; hold repair stopped at 3662 buffers"
+cts-balanced,qpc_slice,cts,40,0,15,,,,"leaf-depth buffer per register file, ring_clk balanced; 2806 hold buffers at a 15 ps margin"
+signoff-first,qpc_slice,GDS,62,0,5.5,8,0,5622,"whole sign-off: timing, layout and decks pass; structure, crossings unlisted; mutants 25/30; 1756 hold buffers (4.8%)"

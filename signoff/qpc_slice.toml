@@ -1,5 +1,9 @@
-include = "signoff/qpc_slice.limits.toml"
+include = ["signoff/qpc_slice.limits.toml", "signoff/power/qpc_slice.$ir.toml"]
 design = "designs/qpc_slice.json"
+
+# the workload whose power sets the IR drop: func (default) or shift, by -D ir=shift
+[vars]
+ir = "func"
 
 [files]
 synth = "build/qpc_slice/synth/qpc_slice.v"
@@ -35,3 +39,22 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+
+# descriptor bits that the specification ignores, and test_mode, which the slice needs for no synchronizer bypass
+[[allow]]
+what = "unread_input"
+names = ["evt_data[6]", "evt_data[7]", "evt_data[110]", "evt_data[111]", "evt_data[112]", "evt_data[113]", "evt_data[114]", "evt_data[115]", "evt_data[116]", "evt_data[117]", "evt_data[118]", "evt_data[119]", "evt_data[120]", "evt_data[121]", "evt_data[122]", "evt_data[123]", "evt_data[124]", "evt_data[125]", "evt_data[126]", "evt_data[127]", "test_mode"]
+reason = "the descriptor's bits 7:6 and 127:110 are ignored by every event type; the slice's resets come synchronized from the top, so test_mode has no load"
+
+# the ring node's four-phase handshake and enables
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge", "u_ring_node.enables", "u_ring_node.request"]
+reason = "request, acknowledge and each enable bit cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot"]
+to = ["u_ring_node.shadows"]
+reason = "the snapshot is held stable from the request until the acknowledge, synchronized into ring_clk, has let the shadows copy it"
