@@ -3,7 +3,9 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/flow.mk
+include tools/flow_top.mk
 -include model/model.mk
+include checks/checks.mk
 
 .PHONY: help synth-slice synth-top floorplan-slice floorplan-top gp-slice gp-top place-slice place-top \
   cts-slice route-slice gds-slice views-slice check-place-slice equiv-slice early-slice early-top check-layout-slice abstract-slice bench-slice bench-top ci
@@ -20,6 +22,7 @@ help:
 	@echo "abstract-slice                the placed slice's LEF for the top"
 	@echo "equiv-slice                 the slice's placed netlist against its RTL"
 	@echo "early-slice early-top         early sign-off of constraints and taps"
+	@echo "signoff                       every level to GDS, sign-off of each (both IR workloads) and the project's own checks"
 	@echo "ci                            the checks of every landing"
 
 # synthesis
@@ -72,3 +75,16 @@ ci:
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# every level from its RTL to GDS, the sign-off command on each level in both IR workloads, then the own checks;
+# the slice first, because the top reads its views and its run
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff signoff-slice signoff-top
+signoff: signoff-slice signoff-top
+	$(MAKE) -k checks
+signoff-slice: gds-slice views-slice
+	$(SIGNOFF) run signoff/qpc_slice.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/qpc_slice.toml -j $(SIGNOFF_JOBS) -D ir=shift --only power,ir --out build/signoff/qpc_slice_shift
+signoff-top: gds-top signoff-layout-top
+	$(SIGNOFF) run signoff/qpc_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/qpc_top.toml -j $(SIGNOFF_JOBS) -D ir=shift --only power,ir --out build/signoff/qpc_top_shift

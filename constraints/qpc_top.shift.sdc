@@ -10,6 +10,9 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports clk]
 # the clock muxes deselect ring_clk in this mode, so its value reaches no register
 set_case_analysis 0 [get_ports ring_clk]
+# the tester holds both resets inactive while it shifts; with the synchronizers bypassed in test modes, a
+# changing reset would otherwise reach evt_ready and res_valid through their gates without a register
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 source [file join [file dirname [info script]] qpc_common.sdc]
 
@@ -24,7 +27,6 @@ set_input_delay {*}$shift -min 0 $inputs
 set_output_delay {*}$shift -max 4000 $outputs
 set_output_delay {*}$shift -min 0 $outputs
 
-source [file join [file dirname [info script]] qpc_top.resets.sdc]
 
 # shift group crossings
 # each slice shifts up to 1.6 ns after the top by its delay line, so functional paths from the top or the slice ahead into a slice miss hold. Every flop takes its scan input while scan_en is high, so these data are never captured, and the testbench asserts that scan_en is steady while the shift clocks run

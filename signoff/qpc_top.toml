@@ -1,5 +1,9 @@
-include = "signoff/qpc_top.limits.toml"
+include = ["signoff/qpc_top.limits.toml", "signoff/power/qpc_top.$ir.toml"]
 design = "designs/qpc_top.json"
+
+# the workload whose power sets the IR drop: func (default) or shift, by -D ir=shift
+[vars]
+ir = "func"
 
 [files]
 synth = "build/qpc_top/synth/qpc_top.v"
@@ -26,10 +30,12 @@ sdc = ["constraints/qpc_top.shift.sdc"]
 name = "capture"
 sdc = ["constraints/qpc_top.capture.sdc"]
 
-# the hardened slice, read through its placed abstract until its views are written
+# the routed slice, by its own views
 [[macro]]
 name = "qpc_slice"
-lef = "build/qpc_slice/abstract/qpc_slice.lef"
+lef = "build/qpc_slice/views/qpc_slice.lef"
+gds = "build/qpc_slice/final/qpc_slice.gds"
+lib = { slow = "build/qpc_slice/views/qpc_slice_slow.lib", typical = "build/qpc_top/slice_views/qpc_slice_typical.lib", fast = "build/qpc_slice/views/qpc_slice_fast.lib" }
 
 [[timing.port]]
 name = "*"
@@ -49,7 +55,3 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-[power]
-workload = "test=workload"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"

@@ -1,0 +1,21 @@
+name,figure,value
+qpc_slice,bench_events_per_cycle,1
+qpc_slice,bench_latency_max_cycles,12
+qpc_slice,bench_power_from_ns,5538.4
+qpc_slice,bench_power_to_ns,19650.4
+qpc_slice,bench_shift_from_ns,528
+qpc_slice,bench_shift_to_ns,12538
+qpc_slice,bench_stream_events_per_cycle,1
+qpc_slice,cell_area_um2,2812.74
+qpc_slice,core_area_um2,9957.97
+qpc_slice,die_area_um2,10405.7
+qpc_slice,excepted_endpoints,630
+qpc_slice,exceptions,10
+qpc_slice,hold_slack_ns,0.005501
+qpc_slice,max_delays_ns,1.176
+qpc_slice,period_ns,1.176
+qpc_slice,power_mw,70.5961
+qpc_slice,setup_slack_ns,0.061767
+qpc_slice,synth_cells,12944
+qpc_slice,timed_endpoints,29499
+qpc_slice,wire_length_um,107964
