@@ -1,0 +1,104 @@
+CHECKS_DIR := build/checks
+STA := sta -no_splash -threads $(NUM_CORES) -exit
+OPENROAD := openroad -no_splash -threads $(NUM_CORES) -exit
+CHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+check_libs = $(foreach vt,LVT RVT SLVT,\
+  $(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(CHECK_LIB_DIR)/fakeregfile_128x64.lib $(CHECK_LIB_DIR)/fakeregfile_64x64.lib
+
+# final layouts and parasitics of both levels
+SLICE_FINAL := build/qpc_slice/final
+TOP_FINAL := build/qpc_top/final
+SLICE_NETLIST ?= $(SLICE_FINAL)/qpc_slice.v
+TOP_NETLIST ?= $(TOP_FINAL)/qpc_top.v
+SLICE_SPEF_SS ?= build/signoff/qpc_slice/parasitics/SS.spef
+SLICE_SPEF_FF ?= build/signoff/qpc_slice/parasitics/FF.spef
+TOP_SPEF_SS ?= build/signoff/qpc_top/parasitics/SS.spef
+TOP_SPEF_FF ?= build/signoff/qpc_top/parasitics/FF.spef
+EXTRA_TCL ?=
+
+CHECK_MODES := func shift capture
+CHECK_CORNERS := SS FF
+
+.PHONY: checks check-flat-timing check-scan-shift check-fourstate check-clocks check-layout-targets check-fail-cases
+
+# make -k -j 2 checks runs two sessions at a time and reports every miss
+checks: check-flat-timing check-scan-shift check-fourstate check-clocks check-layout-targets
+
+# one session for each mode and corner
+flat_session = MODE=$(1) CORNER=$(2) LIBS="$(call check_libs,$(2))" SDC=constraints/qpc_top.$(1).sdc \
+  SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+  SLICE_SPEF=$(SLICE_SPEF_$(2)) TOP_SPEF=$(TOP_SPEF_$(2)) EXTRA_TCL=$(EXTRA_TCL) REPORT_DIR=$(CHECKS_DIR)/$(3)/$(1)_$(2) \
+  $(STA) checks/$(3).tcl > $(CHECKS_DIR)/$(3)/$(1)_$(2).log 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|group)' $(CHECKS_DIR)/$(3)/$(1)_$(2).log; \
+  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CHECKS_DIR)/$(3)/$(1)_$(2).log; then \
+    echo "FAIL $(1) $(2): the session ended early, $$(grep -m 1 '^Error' $(CHECKS_DIR)/$(3)/$(1)_$(2).log)"; fi; \
+  test $$status -eq 0
+
+FLAT_TIMING_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/flat_timing/$(mode)_$(corner).ok))
+CLOCK_RUNS := $(foreach mode,shift func,$(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/clock_targets/$(mode)_$(corner).ok))
+
+check-flat-timing: $(FLAT_TIMING_RUNS)
+check-clocks: $(CLOCK_RUNS)
+
+$(CHECKS_DIR)/flat_timing/%.ok: FORCE
+	@mkdir -p $(@D); rm -f $@
+	@$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),flat_timing) && touch $@
+
+$(CHECKS_DIR)/clock_targets/%.ok: FORCE
+	@mkdir -p $(@D); rm -f $@
+	@$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),clock_targets) && touch $@
+
+# scan shift through every chain of both levels' final netlists
+check-scan-shift:
+	@status=0; \
+	python3 checks/scan_shift.py qpc_slice --netlist $(SLICE_NETLIST) --chains $(SLICE_FINAL)/scan_chains.txt \
+	  --models models/fakeregfile_128x64.sv --work $(CHECKS_DIR)/scan_shift/qpc_slice || status=1; \
+	python3 checks/scan_shift.py qpc_top --netlist $(TOP_NETLIST) --netlist $(SLICE_NETLIST) --chains $(TOP_FINAL)/scan_chains.txt \
+	  --models models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv --work $(CHECKS_DIR)/scan_shift/qpc_top || status=1; \
+	exit $$status
+
+# four-state run of the top's RTL from reset
+check-fourstate:
+	@tools/fourstate.sh
+
+# layout targets of each level from its final DEF, slice first
+PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEFS := $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SLICE_DEF ?= $(SLICE_FINAL)/qpc_slice.def
+TOP_DEF ?= $(TOP_FINAL)/qpc_top.def
+SLICE_LEF ?= build/qpc_slice/views/qpc_slice.lef
+
+# the top reads the slice's chain lengths and cell counts, so the slice runs first
+layout_run = LEVEL=$(1) WORK=$(CHECKS_DIR)/layout_targets DEF=$(2) LEFS="$(CHECK_LEFS) $(3)" SYNTH_NETLIST=build/$(1)/synth/$(1).v \
+  $(OPENROAD) checks/layout_targets.tcl > $(CHECKS_DIR)/layout_targets/$(1).log 2>&1 || status=1; \
+  grep -E '^(PASS|FAIL|outline)' $(CHECKS_DIR)/layout_targets/$(1).log || { echo "FAIL $(1): no verdict, see $(CHECKS_DIR)/layout_targets/$(1).log"; status=1; }
+
+check-layout-targets:
+	@mkdir -p $(CHECKS_DIR)/layout_targets; rm -f $(CHECKS_DIR)/layout_targets/qpc_slice.*; status=0; \
+	$(call layout_run,qpc_slice,$(SLICE_DEF),$(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef); \
+	$(call layout_run,qpc_top,$(TOP_DEF),$(PLATFORM_LEF_DIR)/fakeregfile_64x64.lef $(SLICE_LEF)); \
+	exit $$status
+
+# every check on its bad input in tests/cases, where it must fail
+CASES_DIR := $(CHECKS_DIR)/cases
+expect_failure = if $(1) > $(CASES_DIR)/$(2).log 2>&1; then echo "FAIL $(2) passed its bad input"; status=1; \
+  else echo "PASS $(2) fails on its bad input:"; grep -m 3 '^FAIL' $(CASES_DIR)/$(2).log | sed 's/^/    /'; fi
+
+check-fail-cases:
+	@mkdir -p $(CASES_DIR); status=0; \
+	$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CASES_DIR)/flat_timing/capture_FF.ok \
+	  CHECKS_DIR=$(CASES_DIR) SLICE_SPEF_FF=tests/cases/checks_flat_timing/no_nets.spef,flat-timing); \
+	$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CASES_DIR)/clock_targets/shift_FF.ok \
+	  CHECKS_DIR=$(CASES_DIR) EXTRA_TCL=tests/cases/checks_clocks/shorted_delay_line.tcl,clocks); \
+	$(call expect_failure,python3 checks/scan_shift.py qpc_slice --netlist $(SLICE_NETLIST) \
+	  --chains tests/cases/checks_scan_shift/scan_chains.txt --models models/fakeregfile_128x64.sv --work $(CASES_DIR)/scan_shift,scan-shift); \
+	$(call expect_failure,tools/fourstate.sh tests/cases/checks_fourstate/qpc_ring_node.sv,fourstate); \
+	$(call expect_failure,LEVEL=qpc_slice WORK=$(CASES_DIR)/layout_targets DEF=tests/cases/checks_layout_targets/qpc_slice.def \
+	  SYNTH_NETLIST=build/qpc_slice/synth/qpc_slice.v LEFS="$(CHECK_LEFS) $(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef" \
+	  $(OPENROAD) checks/layout_targets.tcl,layout-targets); \
+	exit $$status
