@@ -28,7 +28,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells qpc_slice -orient {R0 MY} -halo {0 0 0 0}
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells qpc_slice -orient {R0 MY} -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # event and result buffers
