@@ -50,6 +50,13 @@ if {[info exists ::env(EXTRA_TCL)] && $::env(EXTRA_TCL) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# a clock gate whose test enable is held at 1 passes no rising edge in the timer, which would leave every
+# register behind it untimed in shift mode; the gate is open either way, so its test enable is held at 0
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+if {[llength $gates]} {
+  set_case_analysis 0 [get_pins -of_objects $gates -filter "direction == input && name == SE"]
+}
+
 # parasitics, each slice copy from the slice's own extraction
 set spef_missing {}
 foreach slice $slices {
