@@ -108,12 +108,14 @@ if {$level eq "qpc_slice"} {
   set ratio [expr {$width / $height}]
   verdict [expr {abs($ratio - 1.6) <= 0.08}] [format "outline ratio %.3f, 1.6 within 5%%" $ratio]
 
-  # starting utilization: the synthesized cells and the macros over the core
+  # starting utilization: the synthesized cells, each flop as the scan flop that the floorplan swaps in, and the
+  # macros over the core
   set synthesized 0.0
   set netlist [open $::env(SYNTH_NETLIST)]
   set counted 0
   while {[gets $netlist line] >= 0} {
     if {[regexp {^\s*(\w+_ASAP7_75t_\w+)\s} $line -> name]} {
+      regsub {^DFF([HL])QN(x[0-9]_ASAP7_75t_\w+)$} $name {SDF\1\2} name
       set master [[ord::get_db] findMaster $name]
       if {$master ne "NULL" && ![regexp $physical $name]} {
         set synthesized [expr {$synthesized + [master_area $master]}]
@@ -124,7 +126,7 @@ if {$level eq "qpc_slice"} {
   close $netlist
   set starting [expr {100.0 * ($synthesized + $macro_area) / $core_area}]
   verdict [expr {$counted > 0 && abs($starting - 53.0) <= 2.0}] \
-    [format "starting utilization %.1f%% (%d synthesized cells, %.0f um2), 53%% within 2 points" $starting $counted $synthesized]
+    [format "starting utilization %.1f%% (%d synthesized cells with scan flops, %.0f um2), 53%% within 2 points" $starting $counted $synthesized]
 }
 
 if {$level eq "qpc_top"} {
