@@ -58,9 +58,9 @@ early-top: build/qpc_top/synth/qpc_top.v build/qpc_slice/abstract/qpc_slice.lef
 
 # configuration, design and testbench of each level
 bench-slice:
-	$(SIGNOFF) run signoff/qpc_slice.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/qpc_slice/bench
+	$(SIGNOFF) run signoff/qpc_slice.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/qpc_slice/bench
 bench-top:
-	$(SIGNOFF) run signoff/qpc_top.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/qpc_top/bench
+	$(SIGNOFF) run signoff/qpc_top.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/qpc_top/bench
 
 # every step runs, and each one's log stays in build/ci
 CI_STEPS := bench-top bench-slice check-place-slice equiv-slice early-slice early-top check-layout-slice

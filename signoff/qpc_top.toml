@@ -42,6 +42,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# the scan ports lie on the south and north edges beside the payload bus and take its budget on clk
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
 # scan ports have no budget in the specification; the tester strobes within 40% of the shift period
 [[timing.port]]
 name = "*"
@@ -50,8 +57,58 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and each slice's scan inputs, tied low in the RTL, are fed from the top's lockup latches"
 
+
+# lockup latches of the scan chains that enter the slices
+[[allow]]
+what = "latch"
+names = ["u_slice*_scan_*_lockup"]
+reason = "each slice chain passes a DLLx1 lockup latch on the group 0 clock, since the slice shifts up to 4.3 ns later"
+
+# test modes bypass the reset synchronizers; the tester changes the resets only while the clocks are stopped
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n", "ring_rst_n"]
+reason = "test_mode drives every reset straight from its pin, and the tester changes the pins only with the clocks stopped"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+reason = "the core reset is synchronized once, asserted asynchronously and released on the second edge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage"]
+reason = "the ring reset is synchronized once, asserted asynchronously and released on the second edge"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+reason = "the synthesized bypass gate of each reset synchronizer keeps a term of the pin and the second stage, so the pin's assertion reaches the handshake gates at once, as the specification asks of evt_ready and res_valid; every register behind those gates is reset two edges later, and the release comes only through the synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge", "u_ring_node.enables", "u_ring_node.request"]
+reason = "request, acknowledge and each enable bit cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot"]
+to = ["u_ring_node.shadows"]
+reason = "the snapshot is held stable from the request until the acknowledge, synchronized into ring_clk, has let the shadows copy it"
+
+[[crossing]]
+scheme = "other"
+from = ["u_slice*_scan_*_lockup"]
+to = ["u_slice*.scan_in"]
+reason = "scan path into each slice: its scan flops take scan_in only while scan_en is high, which functional and capture modes hold low"

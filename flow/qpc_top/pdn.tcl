@@ -14,10 +14,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 
 # mesh from the bumps
-# Bumps of each rail stand on a 50 um pitch, those of the other rail halfway between, so each
-# rail has one M8 and one M9 strap every 50 um, under its bumps.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5 -extend_to_boundary
+# Bumps of each rail stand on a 50 um pitch, those of the other rail halfway between. The four slices
+# draw about 280 mW, so one strap per rail every 50 um dropped 9% across the thin M9. The mesh is
+# therefore a strap of the widest legal metal per rail every 10 um, the two rails 5 um apart, so
+# every bump sits on a strap of its rail in both directions.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -4,9 +4,11 @@ import pathlib
 
 DIE = (341.28, 178.2)
 PITCH = 50.0
-# centre lines of the first M9 strap of each rail, as flow/qpc_top/pdn.tcl places them
-FIRST = {"VSS": 14.66, "VDD": 39.66}
-# a bump pad is 16 um wide, so each feeds its M9 strap over 16 um
+# the first bump of each rail (x, y), on the crossing of its M8 and M9 straps as flow/qpc_top/pdn.tcl places
+# them (VSS straps at 4.66 + 10k um, VDD at 9.66 + 10k um, in both directions); the rails alternate every 25 um
+# along x, so each has 7 columns and 4 rows of bumps
+FIRST = {"VDD": (9.66, 19.66), "VSS": (34.66, 14.66)}
+# a bump pad is 16 um wide, so each feeds its M8 and M9 straps over 16 um
 PAD_POINTS = [-8.0, -6.0, -4.0, -2.0, 0.0, 2.0, 4.0, 6.0, 8.0]
 
 WORKLOADS = {
@@ -36,11 +38,14 @@ def positions(first, size):
 
 def sources(net):
     points = []
-    for x in positions(FIRST[net], DIE[0]):
-        for y in positions(FIRST[net], DIE[1]):
+    first_x, first_y = FIRST[net]
+    for x in positions(first_x, DIE[0]):
+        for y in positions(first_y, DIE[1]):
             for step in PAD_POINTS:
                 if 0.0 < y + step < DIE[1]:
                     points.append(f'["M9", {x:.2f}, {y + step:.2f}]')
+                if 0.0 < x + step < DIE[0]:
+                    points.append(f'["M8", {x + step:.2f}, {y:.2f}]')
     return points
 
 
