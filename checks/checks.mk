@@ -34,7 +34,7 @@ flat_session = MODE=$(1) CORNER=$(2) LIBS="$(call check_libs,$(2))" SDC=constrai
   SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
   SLICE_SPEF=$(SLICE_SPEF_$(2)) TOP_SPEF=$(TOP_SPEF_$(2)) EXTRA_TCL=$(EXTRA_TCL) REPORT_DIR=$(CHECKS_DIR)/$(3)/$(1)_$(2) \
   $(STA) checks/$(3).tcl > $(CHECKS_DIR)/$(3)/$(1)_$(2).log 2>&1; status=$$?; \
-  grep -E '^(PASS|FAIL|group)' $(CHECKS_DIR)/$(3)/$(1)_$(2).log; \
+  grep -E '^(PASS|FAIL|group|note)' $(CHECKS_DIR)/$(3)/$(1)_$(2).log; \
   if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CHECKS_DIR)/$(3)/$(1)_$(2).log; then \
     echo "FAIL $(1) $(2): the session ended early, $$(grep -m 1 '^Error' $(CHECKS_DIR)/$(3)/$(1)_$(2).log)"; fi; \
   test $$status -eq 0

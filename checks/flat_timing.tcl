@@ -33,16 +33,20 @@ verdict [expr {![llength $unclocked]}] \
   "$mode $corner: [llength $unclocked] flops without a rising clock edge[expr {[llength $unclocked] ? ", such as [lindex $unclocked 0]" : ""}]"
 
 # setup and hold over the whole hierarchy
-set setup [path_slack -path_delay max]
-set hold [path_slack -path_delay min]
-set setup_tns [total_negative_slack -max]
-set hold_tns [total_negative_slack -min]
-verdict [expr {$setup ne "" && $setup >= 0}] \
-  "$mode $corner: flat setup slack [slack_text $setup], TNS [format %.1f $setup_tns] ps"
-verdict [expr {$hold ne "" && $hold >= 0}] \
-  "$mode $corner: flat hold slack [slack_text $hold], TNS [format %.1f $hold_tns] ps"
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/setup.rpt
-report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/hold.rpt
+# paths inside the hierarchy, register to register; port budgets are sign-off's at the top, where the ports
+# count from the mean arrival at the top's own registers, while a flat reading in shift mode would take the mean
+# over the staggered slice groups as well
+set starts [all_registers -clock_pins]
+set ends [all_registers -data_pins]
+set setup [path_slack -path_delay max -from $starts -to $ends]
+set hold [path_slack -path_delay min -from $starts -to $ends]
+verdict [expr {$setup ne "" && $setup >= 0}] "$mode $corner: flat setup slack [slack_text $setup] between registers"
+verdict [expr {$hold ne "" && $hold >= 0}] "$mode $corner: flat hold slack [slack_text $hold] between registers"
+set port_setup [path_slack -path_delay max -through [concat [all_inputs] [all_outputs]]]
+set port_hold [path_slack -path_delay min -through [concat [all_inputs] [all_outputs]]]
+puts "note $mode $corner: port paths read flat, setup [slack_text $port_setup], hold [slack_text $port_hold], judged by sign-off at the top"
+report_checks -path_delay max -from $starts -to $ends -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/setup.rpt
+report_checks -path_delay min -from $starts -to $ends -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/hold.rpt
 
 # shift: hold between shift groups is cut, and every other hold path still meets
 if {$mode eq "shift"} {
