@@ -80,8 +80,8 @@ ci:
 # the slice first, because the top reads its views and its run
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top
-	$(MAKE) -k checks
+signoff:
+	$(MAKE) -k signoff-slice signoff-top checks
 signoff-slice: gds-slice views-slice
 	$(SIGNOFF) run signoff/qpc_slice.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/qpc_slice.toml -j $(SIGNOFF_JOBS) -D ir=shift --only power,ir --out build/signoff/qpc_slice_shift

@@ -13,3 +13,4 @@ cts-first,qpc_slice,cts,21,0,-248,,,,"register files on leaf nets, ring_clk root
 cts-balanced,qpc_slice,cts,40,0,15,,,,"leaf-depth buffer per register file, ring_clk balanced; 2806 hold buffers at a 15 ps margin"
 signoff-first,qpc_slice,GDS,62,0,5.5,8,0,5622,"whole sign-off: timing, layout and decks pass; structure, crossings unlisted; mutants 25/30; 1756 hold buffers (4.8%)"
 route-muxfix,qpc_top,GDS,65.5,0,2.9,0,0,45306,"clock muxes rebuilt as OA22; hold repair pads failing ends only; 3661 hold cells (7.9%); sign-off groups slack to grid pass"
+signoff-first,qpc_top,GDS,141.2,0,2.8,0,0,60816,"whole sign-off OPEN: ir 4.26%/4.74% (limit 1.6%) after the 2 um mesh every 10 um and balanced bumps; levels open on the slice's mutants; shift IR 0.66%"
