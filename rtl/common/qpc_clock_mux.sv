@@ -5,7 +5,22 @@ module qpc_clock_mux (
   output logic clk_out
 );
 
+  logic select_n;
+
+  // kit cells, so that synthesis adds no consensus term (clk_0 | clk_1); that term puts each clock
+  // on two pins of the mux and costs every hold check through it the spread between them
   // the select changes only while both clocks are stopped
-  assign clk_out = select ? clk_1 : clk_0;
+  INVx1_ASAP7_75t_R u_select_inverter (
+    .A (select),
+    .Y (select_n)
+  );
+
+  OA22x2_ASAP7_75t_R u_mux (
+    .A1 (select_n),
+    .A2 (clk_1),
+    .B1 (select),
+    .B2 (clk_0),
+    .Y  (clk_out)
+  );
 
 endmodule
