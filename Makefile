@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 include tools/flow_top.mk
+include tools/equiv.mk
 -include model/model.mk
 include checks/checks.mk
 
