@@ -4,49 +4,57 @@ import pathlib
 
 DIE = (341.28, 178.2)
 PITCH = 50.0
-# the first bump of each rail (x, y), on the crossing of its M8 and M9 straps as flow/qpc_top/pdn.tcl places
-# them (VSS straps at x = 4.39 + 5k and y = 2.0 + 5k um, VDD 2.5 um beyond). Both rails have a column within 6 um
-# of the middle of every slice, where the drop is largest, and two rows over each slice; the rails' bumps stand
-# 22.6 um apart at the closest. Each rail has 7 columns and 4 rows.
-FIRST = {"VDD": (21.89, 24.5), "VSS": (19.39, 2.0)}
-# a bump pad is 16 um wide, so each feeds its M8 and M9 straps over 16 um
-PAD_POINTS = [-8.0, -6.0, -4.0, -2.0, 0.0, 2.0, 4.0, 6.0, 8.0]
+PAD = 16.0
+# one bump array at a 50 um pitch, centred on the die, the rails alternating like a checkerboard:
+# 7 columns by 4 rows, 14 bumps a rail, six over each slice and two over the middle of the top
+FIRST = (20.64, 14.1)
+# centre lines of the M9 straps, as flow/qpc_top/pdn.tcl places them (offset 2.48 um from the core at 2.16 um,
+# 1.5 um wide, 5 um pitch, VSS first); a bump feeds the straps of its rail under its pad
+M9_FIRST = {"VSS": 4.64, "VDD": 7.14}
+M9_PITCH = 5.0
+M9_WIDTH = 1.5
+POINT_STEP = 2.0
 
+# a slice counts with the power that the specification implies: its logic from its own run, plus ten
+# register files at 2.0 mW (0.2 mW in shift); the register files of the top count at Liberty plus macro_mw
 WORKLOADS = {
     "func": {
-        "comment": "functional peak: the bench's workload window; register files at their functional power, each slice at its own run's",
+        "comment": "functional peak: the bench's workload window; each slice at 23.6 mW (3.59 mW of logic in its own run plus 10 x 2.0 mW), the top's register files at Liberty plus 1.5 mW",
         "workload": "test=workload",
         "from_ns": "power_from_ns",
         "to_ns": "power_to_ns",
-        "macro_mw": {"fakeregfile_64x64": 1.5},
+        "macro_mw": {"fakeregfile_64x64": 1.5, "qpc_slice": 23.6},
     },
     "shift": {
-        "comment": "shift peak: the bench's scan shift window; register files at their shift power, each slice at its shift run's 9.90 mW (qpc_slice, -D ir=shift)",
+        "comment": "shift peak: the bench's scan shift window; each slice at 3.3 mW (1.27 mW of logic in its own shift run plus 10 x 0.2 mW), the top's register files at Liberty plus 0.2 mW",
         "workload": "test=shift +period_ns=10 +ring_period_ns=10",
         "from_ns": "shift_from_ns",
         "to_ns": "shift_to_ns",
-        "macro_mw": {"fakeregfile_64x64": 0.2, "qpc_slice": 9.90},
+        "macro_mw": {"fakeregfile_64x64": 0.2, "qpc_slice": 3.3},
     },
 }
 
 
-def positions(first, size):
-    value = first
-    while value < size:
-        yield value
-        value += PITCH
+def bumps():
+    for column in range(int((DIE[0] - FIRST[0]) // PITCH) + 1):
+        for row in range(int((DIE[1] - FIRST[1]) // PITCH) + 1):
+            net = "VDD" if (column + row) % 2 == 0 else "VSS"
+            yield net, FIRST[0] + column * PITCH, FIRST[1] + row * PITCH
 
 
 def sources(net):
     points = []
-    first_x, first_y = FIRST[net]
-    for x in positions(first_x, DIE[0]):
-        for y in positions(first_y, DIE[1]):
-            for step in PAD_POINTS:
-                if 0.0 < y + step < DIE[1]:
-                    points.append(f'["M9", {x:.2f}, {y + step:.2f}]')
-                if 0.0 < x + step < DIE[0]:
-                    points.append(f'["M8", {x + step:.2f}, {y:.2f}]')
+    for bump_net, x, y in bumps():
+        if bump_net != net:
+            continue
+        strap = M9_FIRST[net]
+        while strap < DIE[0]:
+            if abs(strap - x) <= PAD / 2 - M9_WIDTH / 2:
+                offset = -PAD / 2
+                while offset <= PAD / 2:
+                    points.append(f'["M9", {strap:.2f}, {y + offset:.2f}]')
+                    offset += POINT_STEP
+            strap += M9_PITCH
     return points
 
 
