@@ -50,6 +50,6 @@ set_false_path -from [get_ports {ring_in ring_op[*]}] -to [get_clocks clk]
 set_false_path -from [get_clocks clk] -to [get_ports ring_out]
 
 # shift group crossings
-# each slice shifts up to 1.6 ns after the top by its delay line, so functional paths from the top or the slice ahead into a slice miss hold. Every flop takes its scan input while scan_en is high, so these data are never captured, and the testbench asserts that scan_en is steady while the shift clocks run
+# each slice shifts up to about 4.3 ns after the top at SS, by its delay line, so functional paths from the top or the slice ahead into a slice miss hold. Every flop takes its scan input while scan_en is high, so these data are never captured, and the testbench asserts that scan_en is steady while the shift clocks run
 set shift_group_inputs [get_pins {u_slice*/evt_valid u_slice*/evt_data[*] u_slice*/res_credit u_slice*/ring_in u_slice*/ring_op[*] u_slice*/rst_n u_slice*/ring_rst_n}]
 set_false_path -hold -from [get_clocks scan_clk] -to $shift_group_inputs

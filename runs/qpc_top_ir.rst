@@ -2,9 +2,9 @@ Top IR drop
 ===========
 
 The top's share of the static IR limit is 1.6% of the 0.7 V supply at each mode's peak power. The sign-off power
-check runs the bench's workload window on the final netlist. Each slice counts with the 70.6 mW of its own run,
-and each rail is fed at the points of its bumps, each taken over a 16 um pad on the M8 and M9 straps (generated
-by ``signoff/power/bumps.py``). Power at the functional peak is 317.0 mW at TT.
+check runs the bench's workload window on the final netlist. The grid attempts below counted each slice with the
+70.6 mW of its own run, and fed each rail at the points of its own 50 um bump grid, over a 16 um pad on the M8 and
+M9 straps. Power at the functional peak was 317.0 mW at TT. The last section replaces both assumptions.
 
 Of each slice's 70.6 mW, 67.1 mW is the register files', their Liberty's own power added to the specification's
 2.0 mW a macro, so a slice draws about three times what the specification's figures give. The figures below are
@@ -71,3 +71,50 @@ M7 over the slices is now 57% power, which the top's routing did not miss: globa
 tracks with 2 overflows, detailed routing ended with no violation, and setup at the end of the flow is +146 ps.
 The bumps of the two rails stand 22.6 um apart at the closest (25.5 um before). The slice's own drop is 0.30% at
 the functional peak, against its 0.8%. The shift-mode figures are in ``runs/signoff.csv``.
+
+Bump array at a 50 um pitch
+---------------------------
+
+The bump model above gave each rail its own 50 um grid, with the other rail's bumps 22.6 um away, and fed every
+bump into 16 um of an M8 and an M9 strap. At a 50 um bump pitch any two bumps stand 50 um apart, so each rail has
+half those bumps, and a bump lands on the top metal. ``signoff/power/bumps.py`` now writes one array of 7 by 4 bumps
+at a 50 um pitch, centred on the die (first bump at 20.64, 14.1 um), with VDD and VSS alternating like a
+checkerboard. Each slice has three bumps of each rail over it, and the middle of the top two of each. A bump feeds
+the M9 straps of its rail under its 16 um pad, three straps of 9 points each.
+
+The power of a slice is now the figure that the specification implies rather than its own run's. The power check
+adds ``macro_mw`` to each register file's Liberty power (4.7 mW in the functional window), so the slice's own run
+counts a register file at 6.7 mW, against the specification's 2.0 mW. At the top, a slice counts at its logic power
+from its own run (3.59 mW in the functional window, 1.27 mW in shift) plus ten register files at 2.0 mW (0.2 mW in
+shift): 23.6 mW and 3.3 mW. The top's own register files still count at Liberty plus the specification's figure.
+
+Run ``ir-checkerboard``, both workloads with ``--only power,ir`` on the trial layout with the clock muxes built
+from kit cells in their wrapper::
+
+    pass drop/VDD: 0.77757 % (at most 1.6), 5.44 mV at clkbuf_leaf_9__5144_ (190.89, 95.31)
+    pass drop/VSS: 0.89829 % (at most 1.6), 6.29 mV at u_res_buf_lo.u_macro_wclk_buffer (187.38, 79.92)
+    figures: power_mw=128.78
+
+    pass drop/VDD: 0.153 % (at most 1.6), 1.07 mV at load_slew13434 (150.282, 96.39)
+    pass drop/VSS: 0.16671 % (at most 1.6), 1.17 mV at _6244_ (190.485, 79.92)
+    figures: power_mw=18.961
+
+.. list-table::
+   :header-rows: 1
+
+   * - bumps and slice power
+     - power
+     - VDD
+     - VSS
+   * - a 50 um grid per rail on M8 and M9, slices at their own run's 70.6 mW
+     - 317.0 mW
+     - 1.55%
+     - 1.33%
+   * - one 50 um array, rails alternating, fed on M9; slices at 23.6 mW
+     - 128.8 mW
+     - 0.78%
+     - 0.90%
+
+With the slices at the specification's figures, the worst nodes move from the slices' middles to the middle of the
+top, beside the result buffer's register files, which still count at 6.2 mW each. The grid is unchanged. The figures
+of the whole sign-off run are in ``runs/signoff.csv`` and the README.
