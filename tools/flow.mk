@@ -37,6 +37,13 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   WORK_HOME=build/$(1) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_CORES) PNR_SEED=$(PNR_SEED) \
   SYNTH_NETLIST_FILES=build/$(1)/synth/$(1).v SDC_FILE=build/$(1)/synth/$(1).sdc
 
+# ECO of a level's finished database in the flow variant eco, whose final report and GDS the flow then writes
+# laypnr's hold repair also pads ends that meet the margin narrowly, and on the routed slice it put in 461 buffers
+# for 3 ends below the margin, so the ECO repairs only the ends that miss
+eco_results = build/$(1)/results/asap7/$(1)/eco
+eco_args = FLOW_VARIANT=eco ROUTED_ODB=$(call orfs_results,$(1))/6_final.odb ECO_HOLD_REPAIR_ARGS=-hold_missed_only
+eco_clean = rm -rf $(foreach dir,results logs reports objects,build/$(1)/$(dir)/asap7/$(1)/eco)
+
 # the top places the slice's abstract
 qpc_top_views := build/qpc_slice/abstract/qpc_slice.lef
 
@@ -58,7 +65,7 @@ build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
 	grep -h 'FLOW-040' build/$(1)/synth/synth.log
 
 build/$(1)/floorplan/inputs.sha256: build/$(1)/synth/$(1).v $$($(1)_views) FORCE
-	$$(call sums,build/$(1)/synth/$(1).v build/$(1)/synth/$(1).sdc $$($(1)_views) $$(wildcard flow/$(1)/* flow/common/*) tools/export.tcl)
+	$$(call sums,build/$(1)/synth/$(1).v build/$(1)/synth/$(1).sdc $$($(1)_views) $$(filter-out flow/common/eco.tcl,$$(wildcard flow/$(1)/* flow/common/*)) tools/export.tcl)
 
 build/$(1)/floorplan/$(1).def: build/$(1)/floorplan/inputs.sha256
 	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects
@@ -134,13 +141,25 @@ build/qpc_slice/route/qpc_slice.def: build/qpc_slice/cts/qpc_slice.def
 	$(slice_orfs) route > build/qpc_slice/route/route.log 2>&1 || { tail -30 build/qpc_slice/route/route.log; exit 1; }
 	cp $(slice_results)/5_3_fillcell.def $@
 
-build/qpc_slice/final/qpc_slice.gds: build/qpc_slice/route/qpc_slice.def
-	@mkdir -p $(@D)
-	$(slice_orfs) finish > build/qpc_slice/final/finish.log 2>&1 || { tail -30 build/qpc_slice/final/finish.log; exit 1; }
-	cp $(slice_results)/6_final.def build/qpc_slice/final/qpc_slice.def
-	cp $(slice_results)/6_final.v build/qpc_slice/final/qpc_slice.v
-	cp $(slice_results)/6_final.gds $@
-	cp build/qpc_slice/reports/asap7/qpc_slice/base/scan_chains_final.txt build/qpc_slice/final/scan_chains.txt
+# the flow's finish without its GDS, since the ECO's database is the one streamed out
+$(slice_results)/6_final.odb: build/qpc_slice/route/qpc_slice.def
+	@mkdir -p build/qpc_slice/final
+	$(slice_orfs) do-finish > build/qpc_slice/final/finish.log 2>&1 || { tail -30 build/qpc_slice/final/finish.log; exit 1; }
+
+slice_eco_results := $(call eco_results,qpc_slice)
+$(slice_eco_results)/6_final.odb: $(slice_results)/6_final.odb flow/common/eco.tcl
+	$(call eco_clean,qpc_slice)
+	$(slice_orfs) $(call eco_args,qpc_slice) RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run \
+	  > build/qpc_slice/final/eco.log 2>&1 || { tail -30 build/qpc_slice/final/eco.log; exit 1; }
+	grep -h '^eco ' build/qpc_slice/final/eco.log
+	$(slice_orfs) $(call eco_args,qpc_slice) do-6_report do-gds > build/qpc_slice/final/eco_finish.log 2>&1 \
+	  || { tail -30 build/qpc_slice/final/eco_finish.log; exit 1; }
+
+build/qpc_slice/final/qpc_slice.gds: $(slice_eco_results)/6_final.odb
+	cp $(slice_eco_results)/6_final.def build/qpc_slice/final/qpc_slice.def
+	cp $(slice_eco_results)/6_final.v build/qpc_slice/final/qpc_slice.v
+	cp $(slice_eco_results)/6_final.gds $@
+	cp build/qpc_slice/reports/asap7/qpc_slice/eco/scan_chains_final.txt build/qpc_slice/final/scan_chains.txt
 
 build/qpc_slice/final/qpc_slice.def: build/qpc_slice/final/qpc_slice.gds
 
@@ -150,11 +169,11 @@ FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 
 build/qpc_slice/views/qpc_slice.lef: build/qpc_slice/final/qpc_slice.gds tools/abstract.tcl
 	@mkdir -p $(@D)
-	ODB=$(slice_results)/6_final.odb LEF=$@ $(LAYPNR) -exit -no_splash tools/abstract.tcl > build/qpc_slice/views/lef.log 2>&1
+	ODB=$(slice_eco_results)/6_final.odb LEF=$@ $(LAYPNR) -exit -no_splash tools/abstract.tcl > build/qpc_slice/views/lef.log 2>&1
 
 build/qpc_slice/views/qpc_slice_%.lib: build/qpc_slice/final/qpc_slice.gds flow/qpc_slice/views.tcl flow/qpc_slice/views.sdc
 	@mkdir -p $(@D)
-	TIMING_VIEWS=1 ODB=$(slice_results)/6_final.odb CORNER=$* LIBS="$(call slice_corner_libs,$*)" \
+	TIMING_VIEWS=1 ODB=$(slice_eco_results)/6_final.odb CORNER=$* LIBS="$(call slice_corner_libs,$*)" \
 	  SDC=flow/qpc_slice/views.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules LIB=$@ \
 	  $(LAYPNR) -exit -no_splash flow/qpc_slice/views.tcl > build/qpc_slice/views/$*.log 2>&1 || { tail -20 build/qpc_slice/views/$*.log; exit 1; }
 

@@ -35,14 +35,26 @@ build/qpc_top/route/qpc_top.def: build/qpc_top/route/qpc_top.grt.def
 	$(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) route > build/qpc_top/route/route.log 2>&1 || { tail -30 build/qpc_top/route/route.log; exit 1; }
 	cp $(top_results)/5_3_fillcell.def $@
 
-build/qpc_top/final/qpc_top.gds: build/qpc_top/route/qpc_top.def
-	@mkdir -p $(@D)
-	$(top_orfs) finish > build/qpc_top/final/finish.log 2>&1 || { tail -30 build/qpc_top/final/finish.log; exit 1; }
-	cp $(top_results)/6_final.def build/qpc_top/final/qpc_top.def
-	cp $(top_results)/6_final.v build/qpc_top/final/qpc_top.v
-	cp $(top_results)/6_final.gds $@
-	cp build/qpc_top/reports/asap7/qpc_top/base/scan_chains_final.txt build/qpc_top/final/scan_chains.txt
-	cp build/qpc_top/reports/asap7/qpc_top/base/clock_arrivals_final.txt build/qpc_top/final/clock_arrivals.txt
+# the flow's finish without its GDS, since the ECO's database is the one streamed out
+$(top_results)/6_final.odb: build/qpc_top/route/qpc_top.def
+	@mkdir -p build/qpc_top/final
+	$(top_orfs) do-finish > build/qpc_top/final/finish.log 2>&1 || { tail -30 build/qpc_top/final/finish.log; exit 1; }
+
+top_eco_results := $(call eco_results,qpc_top)
+$(top_eco_results)/6_final.odb: $(top_results)/6_final.odb flow/common/eco.tcl
+	$(call eco_clean,qpc_top)
+	$(top_orfs) $(call eco_args,qpc_top) RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run \
+	  > build/qpc_top/final/eco.log 2>&1 || { tail -30 build/qpc_top/final/eco.log; exit 1; }
+	grep -h '^eco ' build/qpc_top/final/eco.log
+	$(top_orfs) $(call eco_args,qpc_top) do-6_report do-gds > build/qpc_top/final/eco_finish.log 2>&1 \
+	  || { tail -30 build/qpc_top/final/eco_finish.log; exit 1; }
+
+build/qpc_top/final/qpc_top.gds: $(top_eco_results)/6_final.odb
+	cp $(top_eco_results)/6_final.def build/qpc_top/final/qpc_top.def
+	cp $(top_eco_results)/6_final.v build/qpc_top/final/qpc_top.v
+	cp $(top_eco_results)/6_final.gds $@
+	cp build/qpc_top/reports/asap7/qpc_top/eco/scan_chains_final.txt build/qpc_top/final/scan_chains.txt
+	cp build/qpc_top/reports/asap7/qpc_top/eco/clock_arrivals_final.txt build/qpc_top/final/clock_arrivals.txt
 
 build/qpc_top/final/qpc_top.def: build/qpc_top/final/qpc_top.gds
 
@@ -50,7 +62,7 @@ build/qpc_top/final/qpc_top.def: build/qpc_top/final/qpc_top.gds
 # so a typical view is written here the way the slice writes its own.
 build/qpc_top/slice_views/qpc_slice_typical.lib: build/qpc_slice/final/qpc_slice.gds flow/qpc_slice/views.tcl flow/qpc_slice/views.sdc
 	@mkdir -p $(@D)
-	TIMING_VIEWS=1 ODB=$(slice_results)/6_final.odb CORNER=typical LIBS="$(subst _SS_,_TT_,$(SLOW_LIBS)) $(LIB_DIR)/fakeregfile_128x64.lib" \
+	TIMING_VIEWS=1 ODB=$(slice_eco_results)/6_final.odb CORNER=typical LIBS="$(subst _SS_,_TT_,$(SLOW_LIBS)) $(LIB_DIR)/fakeregfile_128x64.lib" \
 	  SDC=flow/qpc_slice/views.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules LIB=$@ \
 	  $(LAYPNR) -exit -no_splash flow/qpc_slice/views.tcl > build/qpc_top/slice_views/typical.log 2>&1 || { tail -20 build/qpc_top/slice_views/typical.log; exit 1; }
 
@@ -67,7 +79,7 @@ top_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(LIB_DIR)
 clocks-top: build/qpc_top/final/clock_arrivals_slow.txt build/qpc_top/final/clock_arrivals_fast.txt
 
 build/qpc_top/final/clock_arrivals_%.txt: build/qpc_top/final/qpc_top.gds flow/qpc_top/clock_report.tcl
-	ODB=$(top_results)/6_final.odb LIBS="$(call top_corner_libs,$*)" SLICE_LIB=build/qpc_slice/views/qpc_slice_$*.lib \
+	ODB=$(top_eco_results)/6_final.odb LIBS="$(call top_corner_libs,$*)" SLICE_LIB=build/qpc_slice/views/qpc_slice_$*.lib \
 	  SDC=build/qpc_top/synth/qpc_top.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules REPORT=$@ \
 	  $(LAYPNR) -exit -no_splash flow/qpc_top/clock_report.tcl > build/qpc_top/final/clocks_$*.log 2>&1 || { tail -20 build/qpc_top/final/clocks_$*.log; exit 1; }
 
