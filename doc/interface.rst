@@ -336,8 +336,13 @@ Ring
 
 ``ring_in`` and ``ring_op`` are sampled on every ``ring_clk`` edge. An operation sampled at edge k acts at edge
 k + 2, with the ``ring_in`` bit sampled with it. Operations may follow each other in consecutive cycles in any
-order. ``ring_op`` must be idle while ``ring_rst_n`` is asserted and for 16 ``ring_clk`` cycles after it rises, so
-the first operation is sampled at the 17th ``ring_clk`` edge after ``ring_rst_n`` rises.
+order.
+
+Edges after a ring reset are counted from the first ``ring_clk`` edge after ``ring_rst_n`` rises, with the rise
+at least 100 ps ahead of that edge. The ring registers leave reset after edge 4, so an operation sampled at edge 4
+or earlier is ignored and one sampled at edge 5 acts at edge 7. Shift and update may be sampled from edge 5 on. A
+capture must be sampled at edge 17 or later, because the shadows hold counter values taken after the release only
+from edge 16 on, and a capture sampled earlier returns undefined counter fields.
 
 Every segment shifts toward ``ring_out``. The ring position of a bit is its distance from ``ring_out``: bit 0 of
 ``u_slice3`` is position 0 and bit 129 of the top segment is position 773. After a capture sampled at edge k, the
@@ -531,8 +536,11 @@ Where requests meet
      - the change reaches ``clk`` after two or three ``clk`` cycles, and events within that time may or may
        not be counted or accepted
    * - ring node
-     - ring operation in the 16 cycles after ``ring_rst_n`` rises
-     - not allowed, the result is undefined
+     - ring operation sampled in the first 4 ``ring_clk`` edges after ``ring_rst_n`` rises
+     - ignored
+   * - ring node
+     - capture sampled at edges 5 to 16 after ``ring_rst_n`` rises
+     - not allowed, the counter fields are undefined
    * - core and ring resets
      - either reset during traffic or ring operations
      - as in the specification, section Reset of one domain alone, and the other domain continues

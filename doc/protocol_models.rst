@@ -11,7 +11,9 @@ missing, translates each model to C, compiles it with ``gcc -O2 -mcx16`` and run
 300 s. A run that finds an error or does not finish fails the target. Each model has variant switches, constants
 that are ``true`` in the design, and the pipeline model's ``WITH_PMTU`` adds READ and MODIFY to its events. The
 target also builds each variant with one switch turned off and requires that it fails with its own error, so every
-check is seen to fail once on a bad design. Variants run on one thread, which gives the shortest counterexample.
+check is seen to fail once on a bad design. One more variant lowers the pipeline model's ``ALLOCATED_LIMIT`` by one
+and must fail, which shows that the bound is reached. Variants run on one thread, which gives the shortest
+counterexample.
 Generated sources, binaries and logs stay in ``build/model``.
 
 Results
@@ -28,22 +30,27 @@ Results
    * - ``qpc_link``
      - 2 slices, 3 queue pairs, 4 events per run, one reset
      - 6,744,028
-     - 41 s
+     - 39 s
      - no error
    * - ``qpc_pipe``
      - window 4, output queue 4, 2 queue pairs, 4 events per run
      - 690,373
-     - 24 s
+     - 28 s
      - no error
    * - ``qpc_pipe_five_events``
      - window 3, output queue 3, 2 queue pairs, 5 events per run
      - 3,214,070
-     - 84 s
+     - 98 s
      - no error
    * - ``qpc_pipe_pmtu``
      - window 3, output queue 3, 2 queue pairs, 4 events per run, READ and MODIFY
      - 6,929,834
-     - 153 s
+     - 170 s
+     - no error
+   * - ``qpc_pipe_window_six``
+     - window 6, output queue 6, 1 queue pair, 5 events per run
+     - 1,347,943
+     - 166 s
      - no error
    * - ``qpc_link_credits_dropped``
      - as ``qpc_link``, result credits dropped during the sweep
@@ -53,26 +60,36 @@ Results
    * - ``qpc_pipe_no_rnr_bump``
      - as ``qpc_pipe``, no version bump on an RNR hold
      - 113,239
-     - 5 s
+     - 6 s
      - fails, committed status differs
    * - ``qpc_pipe_check_any_copy``
      - as ``qpc_pipe``, every forwarded event checked against the entry it read
      - 228,037
-     - 11 s
+     - 12 s
      - fails, oldest event in flight squashed
    * - ``qpc_pipe_issue_in_squash_cycle``
      - as ``qpc_pipe``, issue allowed in the cycle of a failed check
      - 109,633
-     - 5 s
+     - 6 s
      - fails, older event waits for replay
+   * - ``qpc_pipe_squash_keeps_stages``
+     - as ``qpc_pipe``, squashed events left in their stage registers
+     - 42,179
+     - 2 s
+     - fails, a live entry is in one stage
    * - ``qpc_pipe_no_read_recount``
      - as ``qpc_pipe_pmtu``, no READ recount in C3
      - 2,069,668
-     - 116 s
+     - 120 s
      - fails, committed context differs
+   * - ``qpc_pipe_allocated_limit_low``
+     - as ``qpc_pipe_window_six``, ``ALLOCATED_LIMIT`` 4
+     - 3,905
+     - 1 s
+     - fails, allocated entries within the limit
 
-Times are wall-clock, on 4 threads for the design runs and one thread for the variants. The whole target takes
-about 9 minutes.
+Times are wall-clock, on 4 threads for the design runs and one thread for the variants, on a machine shared with
+other jobs. The whole target takes about 13 minutes.
 
 Message model
 -------------
@@ -226,6 +243,9 @@ The model checks the following:
   status, epsn, credit and pmtu. No event commits while an older event of its queue pair is still in the log.
 * When no entry is allocated, the bank holds the one-at-a-time context of every queue pair.
 * The oldest event in flight is never squashed.
+* A LIVE entry is named by one of the stage registers R1 to C5, and a FREE or REPLAY entry by none.
+* After every edge at most ``ALLOCATED_LIMIT`` (5) entries are allocated, one for each stage from R1 to C5. I0
+  allocates in the next cycle, which gives the bound of 6 in the specification (Window depth).
 * The output queue never overflows.
 * An event that took the just-updated copy finds, at W4, the entry it read in C5. A matched older entry is in C3, W4
   or C5 when R1 registers the match, so F2 reads a final context. No younger event of a queue pair is ahead of an
@@ -242,28 +262,34 @@ The model checks the following:
      - ``qpc_pipe``
      - ``qpc_pipe_five_events``
      - ``qpc_pipe_pmtu``
+     - ``qpc_pipe_window_six``
      - Design
    * - opcodes
      - SEND, POST_RECV
      - SEND, POST_RECV
      - SEND, POST_RECV, READ, MODIFY
+     - SEND, POST_RECV
      - all
    * - queue pairs
      - 2
      - 2
      - 2
+     - 1
      - 512 per slice
    * - window entries
      - 4
      - 3
      - 3
+     - 6
      - 8
    * - output queue
      - 4
      - 3
      - 3
+     - 6
      - 8
    * - input FIFO
+     - 2
      - 2
      - 2
      - 2
@@ -272,8 +298,10 @@ The model checks the following:
      - 4
      - 5
      - 4
+     - 5
      - unbounded
    * - version
+     - 1 bit
      - 1 bit
      - 1 bit
      - 1 bit
@@ -282,6 +310,15 @@ The model checks the following:
 A window of 4 with 5 events took 278 s for 7.7 million states, too close to the limit, so the five-event run uses a
 window of 3. With READ and MODIFY, a window of 4 did not finish within the limit, so that run also uses a window of
 3.
+
+The stages from I0 to C5 are the design's, but the window, the output queue and the events per run are scaled
+down, and each of them also caps the allocated entries. With a window of 3 or 4 the window is below the bound of 5
+and can fill, which the design's window never does, so in those runs the count holds by size alone and the stage
+invariant is the check that matters. ``qpc_pipe_window_six`` has the smallest accepted depth of 6 and an output
+queue of 6, so that only the pipeline limits the count, as in the design. Its 5 events fill R1 to C5, as
+``qpc_pipe_allocated_limit_low`` shows, but cannot exceed them. The same run with 6 events, or with 2 queue pairs,
+did not finish within the limit. The bound for more events rests on the stage invariant, which every run checks,
+and on the issue rule that allocates nothing new while an entry is REPLAY (specification, Window depth).
 
 The model leaves out the QP states and BAD_STATE, a MODIFY to any epsn but 0, QUERY, NOT_RESIDENT, msn and the NAK
 and duplicate counters. READ and MODIFY are checked only in the run with a window of 3. The credit stands for every
@@ -301,6 +338,11 @@ No error was found in the design. Each variant fails as follows:
 * ``HOLD_ISSUE_ON_SQUASH = false``. An event of the same queue pair that issues in the cycle of a failed check is
   not squashed. It reaches R1 while its older event waits for replay, reads stale data from the bank and, with the
   structural checks removed, commits ahead of that event.
+* ``EMPTY_SQUASHED_STAGES = false``. A squashed event stays in its stage register while its entry is REPLAY. Three
+  SENDs without credit on one queue pair in cycles 0, 1 and 4 fail when the second is squashed in cycle 6 and the
+  third, then in R1, moves on to F2.
+* ``ALLOCATED_LIMIT = 4``. Five SENDs on one queue pair in cycles 0 to 4 hold five entries, R1 to C5, in cycle 6.
+  Any run at one event per cycle reaches this, so it needs no bench case of its own.
 
 Decisions for the specification
 -------------------------------

@@ -158,8 +158,9 @@ A reset of one domain leaves the other domain running.
      - The payload bus has no reset and is not affected. A word on the bus in any cycle of either reset leaves the
        block two cycles later.
 
-After ``ring_rst_n`` rises, ``ring_op`` must be idle for 16 ``ring_clk`` cycles, with ``clk`` running and out of
-reset. The figure is derived in `Register ring`_.
+The ring registers leave reset after the fourth ``ring_clk`` edge after ``ring_rst_n`` rises: an operation sampled
+at that edge or earlier is ignored, and shift and update may be sampled from the fifth. A capture must wait for the
+17th edge, with ``clk`` running and out of reset. The figures are derived in `Register ring`_.
 
 Top level
 ---------
@@ -608,11 +609,26 @@ Sizes and margins
 Window depth
 ~~~~~~~~~~~~
 
-An entry is allocated at I0 and freed at C5, and it can be allocated again in the next cycle. At one event per cycle
-the six stages I0 to C5 hold six events, so a depth of 6 sustains full rate. The issue rule keeps the events in
-flight plus the queued results below the output queue's 8 entries, so no more than 8 entries are ever allocated and
-a ninth to twelfth entry would never be used. ``WINDOW_DEPTH`` is therefore 8, which leaves two entries for one more
-pipeline stage should timing need it.
+An entry is allocated at I0 and freed at C5, and it can be allocated again in the next cycle. I0 takes the
+lowest-numbered free entry. At most 6 entries are allocated in any cycle, one for each stage from I0 to C5, under
+any traffic, stall, squash or reset. The bound follows from the issue rules of `Slice pipeline`_:
+
+* Only I0 stalls, so an event past I0 moves on every cycle and each stage from R1 to C5 holds at most one event.
+  Every allocated entry is either LIVE, with its event in one of these five stages, or REPLAY and in none.
+* A new event is allocated only while no replay is pending. All allocated entries are then LIVE, at most 5 of
+  them, and the new event takes the sixth.
+* Nothing is allocated in the cycle of a failed check. The squashed events keep their entries as REPLAY, and each
+  replay issues into its own entry, so a squash never raises the count.
+* A full output queue and missing result or event credits only hold issue. A ``clk`` reset frees every entry, and
+  the sweep holds issue until it ends.
+
+Because at most 5 entries are taken when I0 allocates, the lowest free entry is always one of entries 0 to 5. A
+depth of 6 therefore sustains full rate, and at any depth from 6 to 12 the stall for a full window does not occur.
+At the design's depth of 8, entries 6 and 7 stay FREE from reset on, so their data, version and match logic never
+affect a result. The output queue rule alone would allow 8 allocated entries. ``WINDOW_DEPTH`` stays at the
+planned 8, which keeps two spare entries for up to two more pipeline stages between I0 and C5 should timing need
+them, since each added stage raises the bound by one. The pipeline model checks the bound at a depth of 6 (Protocol
+models, Pipeline model).
 
 .. list-table::
    :header-rows: 1
@@ -821,10 +837,14 @@ the setup window, and the ``clk`` side's response (two synchronizer flops and th
    * - 14 to 16
      - the request crosses and the shadows copy the new snapshot
 
+The reset synchronizer's second flop is high after edge 2, the distribution stages pass it on at edges 3 and 4,
+and the ring registers load for the first time at edge 5. An operation sampled at edge 4 or earlier is therefore
+ignored, and a shift or an update sampled at edge 5 acts at edge 7. These do not read the shadows.
+
 From edge 16 the shadows hold counter values taken after the release. A capture that acts at edge 17 sees them, and
-an operation sampled at edge k acts at k + 2, so the first operation could be sampled at edge 15, after 14 idle
-cycles. The rule of 16 idle cycles leaves two cycles of margin. The first operation after the idle period is sampled
-at edge 17 and acts at edge 19.
+an operation sampled at edge k acts at k + 2, so the first capture could be sampled at edge 15. The rule that a
+capture is sampled at edge 17 or later leaves two cycles of margin, and an earlier capture returns undefined
+counter fields.
 
 In normal operation one refresh takes at most about ten ``ring_clk`` cycles, so a captured counter value is at most
 about 12 cycles old. After the counters have stopped changing for 20 ``ring_clk`` cycles, a capture returns their
@@ -930,15 +950,22 @@ Power grid and IR budget
 The slice grid uses M1 and M2 rails, M5 straps on a 2.16 um pitch and M6 straps on a 4.32 um pitch. Most of the
 slice's drop builds up along the M2 rails between straps, and the 2.16 um pitch halves it against 4.32 um. The M6
 straps are the slice's supply pins. The macros' M4 supply bars connect to the M5 straps that cross them. In the top,
-the M7 straps land on the slice's M6 pins, and M8 and M9 form a mesh with one strap per rail every 50 um, under the
-bumps on a 50 um pitch.
+M7 straps 0.544 um wide on a 1.92 um pitch land on the slice's M6 pins, the event and result buffers have M5 to M7
+straps of their own, and M8 and M9 form a mesh of 1.5 um straps with one strap per rail every 5 um. The bumps stand
+in one array at a 50 um pitch, 7 columns by 4 rows, with VDD and VSS alternating like a checkerboard, so each slice
+has three bumps of each rail over it. A bump feeds the M9 straps of its rail under its 16 um pad.
 
 The static IR limit is 3% per rail at 1.25 times each mode's peak power. Static drop is proportional to current, so
 the limit is 3% / 1.25 = 2.4% at peak power. The drops of the two levels add, so the budget is split: 0.8% for the
 slice and 1.6% for the top. IR is analysed at peak power for the functional workload (one event per cycle, a quarter
-of them back to back on one queue pair, bus toggling at 50%) and for the shift simulation. A first analysis of the
-slice at the typical corner, with guessed activity, gives 0.26%. It is an estimate until the workload's activity is
-used.
+of them back to back on one queue pair, bus toggling at 50%) and for the shift simulation.
+
+The register files' models have typical views only, so every power and IR figure is an estimate. The sign-off
+power check adds the macro power below to each register file's own Liberty power (4.7 mW in the functional window,
+0.67 mW in shift), so the slice's own analysis counts a ``fakeregfile_128x64`` at 6.7 mW. At the top a slice counts
+at the power that this table implies: its logic power from its own analysis (3.59 mW functional, 1.27 mW shift)
+plus ten register files, 23.6 mW and 3.3 mW. The top's own register files count at Liberty plus the table's
+figure.
 
 .. list-table::
    :header-rows: 1

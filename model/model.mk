@@ -9,11 +9,15 @@ MODEL_RUNS := \
   qpc_pipe qpc_pipe - - \
   qpc_pipe_five_events qpc_pipe WINDOW_DEPTH=3,OUTPUT_DEPTH=3,EVENTS_PER_RUN=5 - \
   qpc_pipe_pmtu qpc_pipe WITH_PMTU=true,WINDOW_DEPTH=3,OUTPUT_DEPTH=3 - \
+  qpc_pipe_window_six qpc_pipe WINDOW_DEPTH=6,OUTPUT_DEPTH=6,EVENTS_PER_RUN=5,QUEUE_PAIRS=1 - \
   qpc_pipe_no_rnr_bump qpc_pipe FIX_RNR_BUMP=false committed.status.differs \
   qpc_pipe_check_any_copy qpc_pipe FIX_CHECK_PREDECESSOR=false oldest.event.in.flight.is.squashed \
   qpc_pipe_issue_in_squash_cycle qpc_pipe HOLD_ISSUE_ON_SQUASH=false older.event.of.the.queue.pair.waits \
+  qpc_pipe_squash_keeps_stages qpc_pipe EMPTY_SQUASHED_STAGES=false a.live.entry.is.in.one.stage \
   qpc_pipe_no_read_recount qpc_pipe WITH_PMTU=true,WINDOW_DEPTH=3,OUTPUT_DEPTH=3,FIX_READ_RECOUNT=false \
-    committed.context.differs
+    committed.context.differs \
+  qpc_pipe_allocated_limit_low qpc_pipe WINDOW_DEPTH=6,OUTPUT_DEPTH=6,EVENTS_PER_RUN=5,QUEUE_PAIRS=1,ALLOCATED_LIMIT=4 \
+    allocated.entries.within.the.limit
 
 .PHONY: model model-tool
 

@@ -7,6 +7,9 @@ const
   PSN_MOD : 3;
   VERSION_MOD : 2;
 
+  -- allocated entries after an edge, one for each stage from R1 to C5
+  ALLOCATED_LIMIT : 5;
+
   -- adds READ of two packets at pmtu 0 and one at pmtu 1, and MODIFY to epsn 0 with either pmtu
   WITH_PMTU : false;
 
@@ -15,6 +18,7 @@ const
   FIX_READ_RECOUNT : true;
   FIX_CHECK_PREDECESSOR : true;
   HOLD_ISSUE_ON_SQUASH : true;
+  EMPTY_SQUASHED_STAGES : true;
 
 type
   qp_t : scalarset(QUEUE_PAIRS);
@@ -108,6 +112,38 @@ begin
   n := 0;
   for e : entry_t do
     if window[e].slot != FREE then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function stages_holding(e : entry_t) : 0..5;
+var n : 0..5;
+begin
+  n := 0;
+  if r1.valid then
+    if r1.entry = e then
+      n := n + 1;
+    end;
+  end;
+  if f2.valid then
+    if f2.entry = e then
+      n := n + 1;
+    end;
+  end;
+  if c3.valid then
+    if c3.entry = e then
+      n := n + 1;
+    end;
+  end;
+  if w4.valid then
+    if w4.entry = e then
+      n := n + 1;
+    end;
+  end;
+  if c5.valid then
+    if c5.entry = e then
       n := n + 1;
     end;
   end;
@@ -335,9 +371,11 @@ begin
           if log[window[x].seq].event.qp = squash_qp & window[x].seq >= squash_seq then
             window[x].slot := REPLAY;
             clear_data(window[x]);
-            drop_stage(r1, x);
-            drop_stage(f2, x);
-            drop_stage(c3, x);
+            if EMPTY_SQUASHED_STAGES then
+              drop_stage(r1, x);
+              drop_stage(f2, x);
+              drop_stage(c3, x);
+            end;
           end;
         end;
       end;
@@ -621,3 +659,12 @@ invariant "bank equals one event at a time when idle"
   -> forall q : qp_t do
        bank[q].epsn = reference[q].epsn & bank[q].credit = reference[q].credit & bank[q].pmtu = reference[q].pmtu
      end;
+
+invariant "a live entry is in one stage, any other entry in none"
+  forall e : entry_t do
+    (window[e].slot = LIVE -> stages_holding(e) = 1)
+    & (window[e].slot != LIVE -> stages_holding(e) = 0)
+  end;
+
+invariant "allocated entries within the limit"
+  in_flight() <= ALLOCATED_LIMIT;
