@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include tools/flow.mk
 include tools/flow_top.mk
 include tools/equiv.mk
+include tools/handoff.mk
 -include model/model.mk
 include checks/checks.mk
 
@@ -23,6 +24,7 @@ help:
 	@echo "abstract-slice                the placed slice's LEF for the top"
 	@echo "equiv-slice                 the slice's placed netlist against its RTL"
 	@echo "early-slice early-top         early sign-off of constraints and taps"
+	@echo "handoff                       views of both levels for integration (build/handoff), after signoff"
 	@echo "signoff                       every level to GDS, sign-off of each (both IR workloads) and the project's own checks"
 	@echo "ci                            the checks of every landing"
 

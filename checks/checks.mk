@@ -24,7 +24,7 @@ EXTRA_TCL ?=
 CHECK_MODES := func shift capture
 CHECK_CORNERS := SS FF
 
-.PHONY: checks check-flat-timing check-scan-shift check-fourstate check-clocks check-layout-targets check-fail-cases
+.PHONY: checks check-flat-timing check-scan-shift check-fourstate check-clocks check-layout-targets check-handoff check-fail-cases
 
 # make -k -j 2 checks runs two sessions at a time and reports every miss
 checks: check-flat-timing check-scan-shift check-fourstate check-clocks check-layout-targets
@@ -84,6 +84,33 @@ check-layout-targets:
 	$(call layout_run,qpc_top,$(TOP_DEF),$(PLATFORM_LEF_DIR)/fakeregfile_64x64.lef $(SLICE_LEF)); \
 	exit $$status
 
+# read-back of the top's hand-off views
+# A wrapper around the top's abstract and Liberty is timed against its final netlist with sign-off's
+# parasitics, both with the functional constraints, setup at SS and hold at FF. The flat reading must
+# give sign-off's figures again.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_TOP_LEF ?= $(HANDOFF_DIR)/qpc_top/qpc_top.lef
+HANDOFF_VIEW_SS := slow
+HANDOFF_VIEW_FF := fast
+HANDOFF_CHECKS := $(CHECKS_DIR)/handoff
+
+handoff_lefs = $(if $(filter model,$(1)),$(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef $(HANDOFF_TOP_LEF),\
+  $(CHECK_LEFS) $(PLATFORM_LEF_DIR)/fakeregfile_64x64.lef $(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef $(HANDOFF_DIR)/qpc_slice/qpc_slice.lef)
+handoff_session = SIDE=$(1) CORNER=$(2) WORK=$(HANDOFF_CHECKS) LEFS="$(call handoff_lefs,$(1))" LIBS="$(call check_libs,$(2))" \
+  SLICE_LIB=$(HANDOFF_DIR)/qpc_slice/qpc_slice_$(HANDOFF_VIEW_$(2)).lib TOP_LIB=$(HANDOFF_DIR)/qpc_top/qpc_top_$(HANDOFF_VIEW_$(2)).lib \
+  SPEF=$(HANDOFF_DIR)/qpc_top/qpc_top_$(HANDOFF_VIEW_$(2)).spef NETLIST=$(HANDOFF_DIR)/qpc_top/qpc_top.v \
+  SDC=$(HANDOFF_DIR)/qpc_top/qpc_top.func.sdc REPORT=$(HANDOFF_CHECKS)/$(1)_$(2).tsv \
+  $(OPENROAD) checks/handoff_timing.tcl > $(HANDOFF_CHECKS)/$(1)_$(2).log 2>&1 \
+  || grep -m 1 '^FAIL' $(HANDOFF_CHECKS)/$(1)_$(2).log || echo "FAIL $(1) $(2): the session ended early, see $(HANDOFF_CHECKS)/$(1)_$(2).log"
+handoff_compare = WORK=$(HANDOFF_CHECKS) LEF=$(1) DEF=$(TOP_DEF) SIGNOFF=$(HANDOFF_SIGNOFF)/qpc_top tclsh checks/handoff_views.tcl
+
+check-handoff:
+	@mkdir -p $(HANDOFF_CHECKS); rm -f $(HANDOFF_CHECKS)/*.tsv; \
+	$(call handoff_session,model,SS); $(call handoff_session,model,FF); \
+	$(call handoff_session,netlist,SS); $(call handoff_session,netlist,FF); \
+	$(call handoff_compare,$(HANDOFF_TOP_LEF)) | tee $(HANDOFF_CHECKS)/result.txt; exit $${PIPESTATUS[0]}
+
 # every check on its bad input in tests/cases, where it must fail
 CASES_DIR := $(CHECKS_DIR)/cases
 expect_failure = if $(1) > $(CASES_DIR)/$(2).log 2>&1; then echo "FAIL $(2) passed its bad input"; status=1; \
@@ -103,4 +130,5 @@ check-fail-cases:
 	$(call expect_failure,LEVEL=qpc_slice WORK=$(CASES_DIR)/layout_targets DEF=tests/cases/checks_layout_targets/qpc_slice.def \
 	  SYNTH_NETLIST=build/qpc_slice/synth/qpc_slice.v LEFS="$(CHECK_LEFS) $(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef" \
 	  $(OPENROAD) checks/layout_targets.tcl,layout-targets); \
+	$(call expect_failure,$(call handoff_compare,tests/cases/checks_handoff/qpc_top.lef),handoff); \
 	exit $$status
