@@ -44,6 +44,9 @@ eco_results = build/$(1)/results/asap7/$(1)/eco
 eco_args = FLOW_VARIANT=eco ROUTED_ODB=$(call orfs_results,$(1))/6_final.odb ECO_HOLD_REPAIR_ARGS=-hold_missed_only
 eco_clean = rm -rf $(foreach dir,results logs reports objects,build/$(1)/$(dir)/asap7/$(1)/eco)
 
+# scripts that run after the layout, left out of its stamps: the ECO, the views and the GDS check
+layout_excluded := flow/common/eco.tcl flow/common/merge_gds.py flow/common/resolve_sdc.tcl flow/%/views.tcl flow/%/views.sdc
+
 # the top places the slice's abstract
 qpc_top_views := build/qpc_slice/abstract/qpc_slice.lef
 
@@ -65,7 +68,7 @@ build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
 	grep -h 'FLOW-040' build/$(1)/synth/synth.log
 
 build/$(1)/floorplan/inputs.sha256: build/$(1)/synth/$(1).v $$($(1)_views) FORCE
-	$$(call sums,build/$(1)/synth/$(1).v build/$(1)/synth/$(1).sdc $$($(1)_views) $$(filter-out flow/common/eco.tcl,$$(wildcard flow/$(1)/* flow/common/*)) tools/export.tcl)
+	$$(call sums,build/$(1)/synth/$(1).v build/$(1)/synth/$(1).sdc $$($(1)_views) $$(filter-out $$(layout_excluded),$$(wildcard flow/$(1)/* flow/common/*)) tools/export.tcl)
 
 build/$(1)/floorplan/$(1).def: build/$(1)/floorplan/inputs.sha256
 	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects
