@@ -1,184 +1,452 @@
 boathook-qpc integration notes
 ==============================
 
-boathook-qpc is delivered as one hard block, ``qpc_top``, of 341.3 by 178.2 um in ASAP7. It contains four placed
-copies of the hardened partition ``qpc_slice``. The NIC carries two instances of the block, one per port, and the
-two are independent. The function, formats and timing of the block are given in the specification and every port and
-ring register in the interface description.
+``qpc_top`` is the hard block of boathook-qpc, the queue-pair context engine of one NIC port. It measures 341.28 by
+178.2 um in ASAP7 and contains four placed copies of the hardened partition ``qpc_slice`` in a 2 by 2 array around
+an 80 um spine: ``u_slice0`` in the north-west, ``u_slice1`` in the north-east, ``u_slice2`` in the south-east and
+``u_slice3`` in the south-west, the east pair mirrored. Its function is given in the specification and every port
+and ring register in the interface description.
 
-Pins and edges
---------------
+Two instances
+-------------
 
-.. list-table::
-   :header-rows: 1
+The NIC carries two instances of the block, one per port. No signal passes between them, and they need nothing
+shared. Each instance has its own event and result ports, its own payload bus from its port's receive parser to the
+host DMA engine, its own register ring and its own 40 scan chains. The two may take ``clk``, ``ring_clk``,
+``scan_clk``, ``test_mode`` and ``scan_en`` from common chip sources. Their resets may be tied together or driven
+apart, because each reset acts on its own instance alone.
 
-   * - Edge
-     - Pins
-     - Clock
-     - Delay outside the block
-   * - west
-     - ``evt_valid``, ``evt_data[127:0]``, ``evt_ready``
-     - ``clk``
-     - 530 ps
-   * - west
-     - ``ring_in``, ``ring_op[1:0]``, ``ring_out``
-     - ``ring_clk``
-     - 2.0 ns, functional mode only
-   * - west
-     - ``ring_clk``, ``ring_rst_n``
-     -
-     -
-   * - east
-     - ``res_valid``, ``res_data[127:0]``, ``res_ready``
-     - ``clk``
-     - 470 ps
-   * - south
-     - ``bus_in_valid``, ``bus_in_data[575:0]``
-     - ``clk``
-     - 590 ps
-   * - south
-     - ``clk``, ``rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``
-     -
-     -
-   * - south
-     - ``scan_in[39:0]``
-     - ``scan_clk`` (shift), ``clk`` (capture)
-     - 4.0 ns in shift, 590 ps in capture
-   * - north
-     - ``bus_out_valid``, ``bus_out_data[575:0]``
-     - ``clk``
-     - 590 ps
-   * - north
-     - ``scan_out[39:0]``
-     - ``scan_clk`` (shift), ``clk`` (capture)
-     - 4.0 ns in shift, 590 ps in capture
-
-The delays are the share of the 1.176 ns cycle that is spent outside the block, with a minimum of 0 for hold. The
-``evt_ready`` and ``res_valid`` outputs include the reset gate. Each port is registered next to its edge inside the
-block, so the chip sees a short flop-to-pin path on every signal. The payload bus enters at the south edge, where the
-receive parser sits, and leaves at the north edge toward the host DMA engine, two cycles later. The bus has no
-reset, so after power-up ``bus_out_valid`` is unknown until ``bus_in_valid`` has been driven for two cycles.
-
-Clocks and muxing
------------------
-
-The chip supplies three clocks, asynchronous to each other: ``clk`` at 850 MHz, ``ring_clk`` at 200 MHz and
-``scan_clk`` at 100 MHz. Their constraints give 35 ps of setup and 8 ps of hold uncertainty, and the block keeps its
-functional skew within 100 ps.
-
-Each of the five shift groups (the top and the four slices) has its own pair of clock muxes in the top. The core
-mux selects the delayed ``scan_clk`` when ``test_mode`` and ``scan_en`` are both 1, and ``clk`` otherwise. The ring
-mux is fed from the core mux and selects it when ``test_mode`` is 1, and ``ring_clk`` otherwise. The ring
-registers thus run on ``ring_clk`` in functional mode, ``clk`` in capture mode and the delayed ``scan_clk`` in shift
-mode.
-``test_mode`` and ``scan_en`` must change only while the clocks are stopped. In capture mode the ring pins must be
-held at 0 and ``ring_out`` is not valid.
-
-Scan and stagger
-----------------
-
-The block has 40 scan chains, 8 per shift group, balanced within 5% in each group. ``scan_in[7:0]`` and
-``scan_out[7:0]`` serve the top, and bits 8N + 15 to 8N + 8 serve ``u_sliceN``. Every chain begins and ends at a top
-flop on the group 0 clock, so all scan pins are timed against the undelayed ``scan_clk``.
-
-The block staggers its own shift groups, so the tester needs no staggered clocks. Four cascaded delay lines of 12
-cells each make group N shift N steps after the top, each step about 0.52 ns at FF (at least 400 ps with tree skew)
-and about 1.1 ns at SS. The largest offset is about 4.4 ns at SS, below half the 10 ns period, and lockup latches at
-every slice chain's entry absorb it.
-
-Resets
-------
-
-``rst_n`` and ``ring_rst_n`` are active low. They may be asserted and released at any time, without regard to their
-clocks, because each is synchronized inside the block. The path from each reset pin to its synchronizer is bounded
-to one ``clk`` period. ``rst_n`` must be held low for at least 8 edges of a running ``clk`` and ``ring_rst_n`` for
-at least four edges of a running ``ring_clk``, so that the reset reaches every register. ``rst_n`` is synchronized
-on both edges: ``evt_ready`` and ``res_valid`` fall on the second or third ``clk`` edge after it falls and never
-change between edges, so the event source and the result sink need not be reset with the block. An event or result
-transferred on the first two edges of a reset is dropped with the rest. A reset of one domain leaves the other domain and the payload bus running. In test modes
-``test_mode`` bypasses the synchronizers and the reset pins act directly.
-
-After ``rst_n`` rises the block clears its contexts, and ``evt_ready`` rises 141 ``clk`` edges later (142 when
-the release misses the synchronizer's first flop). The
-sender must wait for ``evt_ready``. After ``ring_rst_n`` rises, ``ring_op`` must stay idle for 16 ``ring_clk``
-cycles with ``clk`` running and out of reset.
-
-Ring access
------------
-
-The ring is a serial register of 774 bits. The positions of the counters and enables are listed in the interface
-description (section Ring registers). ``ring_in`` and ``ring_op`` are sampled on each ``ring_clk`` edge, and an
-operation sampled at edge k acts at edge k + 2.
-
-To read the counters:
-
-1. Present capture (2) for one cycle.
-2. Present shift (1) for up to 773 cycles. Position p is on ``ring_out`` from edge k + 3 + p, where k is the edge
-   that sampled the capture.
-3. Return ``ring_op`` to idle (0). A read may stop after the last position that is needed.
-
-To write the enables:
-
-1. Present capture (2) for one cycle, so that the enables not being changed are read back.
-2. Present shift (1) for exactly 774 cycles, each with the new value of position p on ``ring_in`` in shift p + 1,
-   taking the value read from ``ring_out`` for every enable that is to stay as it is.
-3. Present update (3) for one cycle, then idle.
-
-An update after fewer or more than 774 shifts loads wrong enables. The enables take effect in ``clk`` two or three
-``clk`` cycles after the update acts. Clearing ``evt_enable`` (position 644) stops the event port, and clearing a
-``count_enable`` freezes that node's counters. After counting stops for 20 ``ring_clk`` cycles a capture returns the
-exact counter values.
-
-Power
------
-
-The block has one supply, with the nets ``VDD`` and ``VSS``. The slice's supply pins are M6 straps on a 4.32 um
-pitch. The top's M7 straps land on them, and M8 and M9 form a mesh with one strap per rail every 50 um, under the
-bumps that the chip places on a 50 um pitch for each rail, about 24 bumps per rail over the block. The block routes
-no signals on M8 and M9.
-
-The static IR drop limit is 3% per rail at 1.25 times the peak power of each mode, which is 2.4% at peak. The block
-splits it into 0.8% for the slice and 1.6% for the top, measured from the bumps. IR drop is analysed for the
-functional workload (one event per cycle, a quarter of them back to back on one queue pair, the bus toggling at 50%)
-and for the shift simulation. The macros are counted at 2.0 mW (``fakeregfile_128x64``) and 1.5 mW
-(``fakeregfile_64x64``) each in functional mode and 0.2 mW each in shift mode, which are estimates.
+The register ring of one instance has not been simulated behind the other's, so each instance should have its own
+``ring_in``, ``ring_op`` and ``ring_out`` at the chip's ring master. A scan chain may run from one instance into
+the other, because every ``scan_out`` is driven and every ``scan_in`` captured by a top flop on the undelayed
+``scan_clk`` (see `Scan`_). The hold of that hop depends on the chip's skew between the two ``scan_clk`` pins.
 
 Views
 -----
 
-The Makefile builds the hand-off views of both levels from a clean checkout.
+``make handoff`` builds the views of both levels from the routed databases.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``qpc_slice``
      - ``qpc_top``
+     - ``qpc_slice``
+     - Made from
    * - GDS
-     - partition layout
-     - block layout with the four slices merged
+     - block, with the slice's GDS merged into all four instances
+     - partition
+     - the router's final layout
    * - LEF
-     - abstract used by the top
      - abstract for the chip
+     - abstract used by the top
+     - the final database: the pins, and an obstruction over the whole outline on every layer the level uses
    * - Liberty
-     - timing model at SS and FF, valid in every mode
-     - timing model at SS and FF
+     - SS, TT, FF
+     - SS, TT, FF
+     - a timing model written by the timer from the final database and its extraction, one corner a session
    * - netlist
-     - routed, with scan
-     - routed, with scan, slices as instances
+     - final, with scan and hold buffers, the slices as instances of ``qpc_slice``
+     - final, with scan and hold buffers
+     - the router's final netlist
+   * - scan chain list
+     - every chain's length, inversions and ends
+     - the same
+     - the layout's stitching report
    * - SPEF
-     - extracted at each corner
-     - extracted at each corner
+     - SS, FF
+     - SS, FF
+     - the sign-off extraction
    * - SDC
      - ``func``, ``shift``, ``capture``
      - ``func``, ``shift``, ``capture``
+     - the mode constraints as the timer writes them after reading them on the final layout with the slow
+       extraction, so that the register from whose clock arrival each port budget counts is named
+   * - IR results
+     - functional and shift workload
+     - functional and shift workload
+     - the sign-off static IR analysis, node voltages and currents for each rail
 
-The slice Liberty is written with ``test_mode`` and ``scan_en`` free, so one view serves all modes. Every timing
-figure that involves a macro rests on the typical-only macro models with a 10% derate and is an estimate.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply
+     - Temperature
+     - Used for
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup and hold, Liberty, SPEF
+   * - TT
+     - 0.70 V
+     - 25 C
+     - Liberty, power, IR drop, clock slew
+   * - FF
+     - 0.77 V
+     - 0 C
+     - setup and hold, Liberty, SPEF
+
+Every corner is timed with 5% derates, early and late, on cells and nets, and with 35 ps of setup and 8 ps of hold
+uncertainty. The kit has one set of extraction rules, so the SS and FF SPEF files hold the same parasitics and the
+corners differ in the cell delays alone.
+
+The Liberty views are written with the port budgets of the constraints but without their driving cell, whose
+delay would otherwise enter every arc. ``test_mode`` and ``scan_en`` are left free and each clock pin has a clock of
+its own, so one view holds both the functional and the scan arcs. The crossings inside the block are bounded by the
+mode constraints and do not appear in the views. The top's views see each slice through the slice's Liberty at the
+same corner. Flat timing of the hierarchy annotates the top's nets from the top's SPEF and each slice instance from
+the slice's SPEF by its instance path.
+
+The register files are the kit's ``fakeregfile_128x64`` (ten in each slice) and ``fakeregfile_64x64`` (four in the
+top). They have a LEF and a typical-only Liberty view, derated by 10% at every corner, and no layout, so their cells
+are empty in both GDS files. Every timing, power and IR figure that involves them is an estimate, and the block
+must be closed again when real memories replace them.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Span along the edge (um)
+     - Pins, in order along the span
+   * - west
+     - M4 and M6 in turn
+     - y 94.52 down to 84.11
+     - ``evt_ready``, ``evt_valid``, ``evt_data[127:0]``
+   * - west
+     - M4 and M6 in turn
+     - y 84.06 down to 83.66
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_op[1:0]``, ``ring_out``
+   * - east
+     - M4 and M6 in turn
+     - y 94.52 down to 83.66
+     - ``res_ready``, ``res_valid``, ``res_data[127:0]``
+   * - south
+     - M5
+     - x 131.63 to 209.68
+     - ``bus_in_valid``, ``bus_in_data[575:0]``
+   * - south
+     - M7
+     - x 131.60 to 168.66
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[39:0]``
+   * - south
+     - M7
+     - x 170.64 and 171.66
+     - ``clk``, ``rst_n``
+   * - north
+     - M5
+     - x 131.63 to 209.68
+     - ``bus_out_valid``, ``bus_out_data[575:0]``
+   * - north
+     - M7
+     - x 131.60 to 209.68
+     - ``scan_out[39:0]``
+
+Positions are pin centres measured from the south-west corner of the die. Each bus is placed most significant bit
+first, at equal steps, so ``bus_in_data[i]`` and ``bus_out_data[i]`` stand at the same x, bit 575 at the west end.
+The west and east pins face the channels between the north and south slices, and the south and north pins face the
+spine. The receive parser must therefore sit south of each instance and the host DMA engine north of it. The supply
+is described in `Power`_. The slice's pins are all on M4 on its east edge and are connected inside the top.
+
+The block uses every layer from M1 to M9, M8 and M9 for its supply mesh alone, so the chip routes no signal over it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Reaches
+   * - ``clk``
+     - south
+     - 850 MHz (1.176 ns)
+     - every register except the ring's in functional mode, every register in capture mode
+   * - ``ring_clk``
+     - west
+     - 200 MHz (5.0 ns)
+     - the ring registers in functional mode
+   * - ``scan_clk``
+     - south
+     - 100 MHz (10.0 ns), high for 5.0 ns
+     - every register in shift mode, one delay step later for each shift group
+
+The three clocks are asynchronous to each other. The clock muxes in the top select among them by ``test_mode`` and
+``scan_en`` (specification, section Clocks, resets and modes). Both pins must change only while every clock is
+stopped.
+
+The top's constraints create each clock at its pin and set no source latency on ``clk``, ``ring_clk`` or
+``scan_clk``. The port budgets count from the mean clock arrival at the block's registers, not from the pin. The
+chip's clock tree must therefore deliver each clock to its pin early by the block's insertion delay, as it would
+for a macro's clock pin, so that the block's port registers and the chip's registers at the far end of each port
+share the edge. The Liberty views carry the insertion delay as the clock tree paths of each clock pin. The present
+insertion delays and the skew inside the block are in `Figures`_.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay outside the block
+     - Modes
+   * - ``evt_valid``, ``evt_data``, ``evt_ready``
+     - ``clk``
+     - 530 ps
+     - functional, capture
+   * - ``res_valid``, ``res_data``, ``res_ready``
+     - ``clk``
+     - 470 ps
+     - functional, capture
+   * - ``bus_in_valid``, ``bus_in_data``, ``bus_out_valid``, ``bus_out_data``
+     - ``clk``
+     - 590 ps
+     - functional, capture
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 590 ps
+     - functional, capture
+   * - ``ring_in``, ``ring_op``, ``ring_out``
+     - ``ring_clk``
+     - 2.0 ns
+     - functional
+   * - every data port
+     - ``scan_clk``
+     - 4.0 ns
+     - shift
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - none, asynchronous
+     - every mode
+   * - ``test_mode``, ``scan_en``
+     - none
+     - none, static in each mode
+     - every mode
+
+Each figure is the largest delay that the chip may spend outside the block, counted from the mean clock arrival
+at the block's registers. The smallest is 0 for every clocked port, so the chip's data may change at the clock
+edge. Every clocked input except ``res_ready`` is captured by a register beside its pin, and ``res_ready`` also steers
+the result buffer. Every output is driven by a register beside its pin, and ``evt_ready`` and ``res_valid`` are
+then gated by the synchronized core reset, which changes only on a ``clk`` edge.
+
+The scan ports are timed on ``clk`` in functional and capture mode, because the check at a scan flop's scan input
+does not follow ``scan_en``. The chip may hold them still outside test. In capture mode ``ring_in`` and ``ring_op``
+must be held at 0, and ``ring_out`` is not valid and its setup is not timed. In shift mode the tester's 4.0 ns is
+40% of the shift period.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronizer
+     - Low for at least
+     - After the release
+   * - ``rst_n``
+     - two flops on ``clk``, both edges synchronized
+     - 8 cycles of a running ``clk``
+     - ``evt_ready`` rises at the 141st ``clk`` edge, or the 142nd when the release misses the synchronizer's first
+       flop
+   * - ``ring_rst_n``
+     - two flops on ``ring_clk``, asserted at once and released on the second edge
+     - 2 rising edges of a running ``ring_clk``
+     - the ring registers leave reset after edge 4, and a capture may be sampled from edge 17 on, with ``clk``
+       running and the core out of reset
+
+Both resets are active low and may be asserted and released at any time, without regard to their clocks. Inside
+the block the path from each pin to its synchronizer is bounded to one ``clk`` period, so the chip's reset wiring
+needs no timing. ``evt_ready`` and ``res_valid`` fall on the second or third ``clk`` edge after ``rst_n`` falls and
+change only on ``clk`` edges, so the event source and the result sink need not be reset with the block. The edges
+after a ring reset are counted from the first ``ring_clk`` edge at least 100 ps after ``ring_rst_n`` rises
+(interface description, section Ring). A reset of one domain leaves the other domain and the payload bus running
+(specification, section Reset of one domain alone). The payload bus has no reset, so ``bus_out_valid`` is unknown
+after power-up until ``bus_in_valid`` has been driven for two cycles.
+
+In shift and capture mode ``test_mode`` bypasses both synchronizers, and the reset pins act directly. The tester
+must hold both resets high while it shifts and may change them only while the clocks are stopped.
+
+Register ring
+-------------
+
+The ring pins are on the west edge and run on ``ring_clk``. The ring is one serial path of 774 bits through the top
+node and the four slice nodes, in the order ``ring_in``, top, ``u_slice0`` to ``u_slice3``, ``ring_out``. The bit
+positions, the operations on ``ring_op`` and the sequences for reading counters and writing enables are given in
+the interface description (sections Ring and Ring registers). An operation sampled at edge k acts at edge k + 2,
+and ``ring_out`` is driven by a register. Outside functional mode the ring registers run on the core or shift clock
+of their group, and the ring pins carry no ring operation.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Shift group
+     - Content, from ``scan_in`` to ``scan_out``
+     - Length
+   * - ``scan_in[7:0]`` to ``scan_out[7:0]``
+     - 0, the top
+     - top flops
+     - 603 to 604 flops
+   * - ``scan_in[8N+15:8N+8]`` to ``scan_out[8N+15:8N+8]``
+     - N + 1, ``u_sliceN``
+     - a top flop and a ``DLLx1`` lockup latch on the group 0 clock, one chain of the slice, a top flop
+     - 566 to 567 flops
+
+The block has 40 chains, 8 in each of its five shift groups, balanced within 5% in each group. A full load takes
+604 shift cycles. Every chain begins and ends at a top flop on the group 0 clock, which is ``scan_clk`` without
+delay, so every scan port is timed against that clock alone. The kit's scan flops drive inverted outputs, so a
+chain returns its input inverted when it holds an odd number of inversions. The chain list that the layout writes
+beside each final netlist gives every chain's length, inversion count and last flop.
+
+The block staggers its own shift groups, so the tester supplies one ``scan_clk`` and needs no stagger. Group 0
+takes ``scan_clk`` directly, and each slice group takes it from a cascade of delay lines of 12 ``HB4xp67`` cells
+each, so group N + 1 shifts N + 1 steps after the top. Each group's shift edges must arrive at least 400 ps from
+every other group's at SS and FF. The lockup latch is transparent while its clock is low and holds the entering
+bit while it is high, so the largest offset must stay within the 5.0 ns high phase of ``scan_clk``. The measured
+steps and offset are in `Figures`_. Hold between shift groups is cut in shift mode by a named exception, because
+every flop then takes its scan input.
+
+``test_mode`` and ``scan_en`` select the mode (specification, section Clocks, resets and modes) and must change
+only with every clock stopped. When the two instances share ``scan_clk``, their groups
+shift in pairs. The shift IR figures below are for one instance.
+
+Power
+-----
+
+The block has one supply domain with the nets ``VDD`` and ``VSS``. Its supply pins are the M9 straps of its mesh,
+which run across the whole die. The top's abstract gives each M9 strap over its whole length as a pin shape and
+leaves M9 out of its obstruction, so bump connections can be placed on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Straps
+     - ``VSS`` centre lines
+     - ``VDD`` centre lines
+   * - M9
+     - vertical
+     - 1.5 um wide, one per rail every 5 um
+     - x = 4.64 + 5k um
+     - x = 7.14 + 5k um
+   * - M8
+     - horizontal
+     - 1.5 um wide, one per rail every 5 um
+     - y = 2.25 + 5k um
+     - y = 4.75 + 5k um
+
+Below the mesh, M7 straps land on the slices' M6 supply pins (0.288 um straps every 4.32 um per rail) and on the
+top's own grid, with denser M5 to M7 straps over the top's register files.
+
+The IR analysis assumes bumps at a 50 um pitch over the block, the two rails alternating in both directions like a
+checkerboard. The array has 7 columns and 4 rows, 14 bumps a rail, with its first bump (``VDD``) 20.64 um from the
+west edge and 14.1 um from the south edge. Each bump is taken to feed the M9 straps of its rail that lie under its
+16 um pad. The drop at the middle of each slice follows the distance to the nearest bump of its rail (run record
+Top IR drop), so the analysis must be repeated if the chip's bumps fall differently over an instance.
+
+The static IR limit is 3% per rail at 1.25 times each mode's peak power, which is 2.4% at peak. The drops of the
+two levels add, so the slice takes 0.8% and the top 1.6%, measured from the bumps. The drop in the package and the
+bumps is the chip's. Both modes are analysed at TT. The functional peak is the testbench's workload (one event per
+cycle, a quarter of them back to back on one queue pair, the bus toggling at 50%), and the shift peak is its scan
+shift run. The register files are counted with at least the specification's 2.0 mW (``fakeregfile_128x64``) and
+1.5 mW (``fakeregfile_64x64``) each in functional mode and 0.2 mW each in shift mode.
+
+Figures
+-------
+
+The figures below change with each layout and are replaced at release. Runs are named as in the table of runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``qpc_slice``
+     - ``qpc_top``
+     - Run
+   * - setup slack at SS, worst mode (estimate)
+     - +9.1 ps
+     - +147.7 ps
+     - slice signoff-onethread, top signoff-grid
+   * - hold slack at FF, worst mode (estimate)
+     - +6.8 ps
+     - +5.8 ps
+     - slice signoff-onethread, top signoff-grid
+   * - flat hierarchy, register to register (estimate)
+     -
+     - setup +139.4 ps at SS, hold +5.8 ps at FF, every mode
+     - run record Project checks on the routed levels
+   * - ``clk`` insertion delay, mean at the registers
+     -
+     - 422.5 ps SS, 297.1 ps TT, 226.8 ps FF
+     - signoff-grid
+   * - ``ring_clk`` insertion delay, mean at the registers
+     -
+     - 477.9 ps SS, 330.6 ps TT, 247.1 ps FF
+     - signoff-grid
+   * - ``scan_clk`` insertion delay, mean at the group 0 registers
+     -
+     - 608.3 ps SS, 424.6 ps TT, 319.8 ps FF
+     - signoff-grid
+   * - port skew, port registers against the mean arrival
+     -
+     - 10.5 ps
+     - signoff-grid
+   * - functional skew over the hierarchy at SS
+     -
+     - 50.2 ps on ``clk``, 17.1 ps on ``ring_clk``
+     - run record Project checks on the routed levels
+   * - shift stagger, closest pair of groups
+     -
+     - 923.4 ps at SS, 453.5 ps at FF
+     - run record Project checks on the routed levels
+   * - largest shift offset from group 0
+     -
+     - 3,944 ps at SS, 1,942 ps at FF
+     - run record Project checks on the routed levels
+   * - power at TT, functional and shift (estimate)
+     - 70.6 mW and 9.9 mW
+     - 317.0 mW and 45.4 mW, slices included
+     - slice signoff-onethread, top signoff-grid
+   * - static IR drop, functional, ``VDD`` and ``VSS`` (estimate)
+     - 0.30% and 0.26%
+     - 1.55% and 1.33%
+     - slice signoff-onethread, top signoff-grid
+   * - static IR drop, shift, ``VDD`` and ``VSS`` (estimate)
+     - 0.04% and 0.03%
+     - 0.22% and 0.19%
+     - slice signoff-onethread, top signoff-grid
+
+The slack figures include paths through the register files, and the power and IR figures their power, so these
+rest on the typical-only register-file models and are estimates. The worst setup and hold paths of both levels do
+not pass a register file.
+
+The power and IR figures of these runs count each register file at its Liberty power plus the specification's
+figure, about three times the specification's figure, so they are pessimistic. The top's IR figures of
+signoff-grid were taken with each rail fed from an array of its own, 28 bumps a rail at a 50 um pitch on M8 and M9,
+and with each slice at the 70.6 mW of its own run. They are to be replaced by an analysis with the bump array
+described in `Power`_.
 
 Open items
 ----------
 
-The closure status of each level and mode, with every figure still outside its limit, is kept in the README. Until
-the README reports a full sign-off, the views are handed over from the best routed database and are marked as not
-signed off.
+The block is not signed off. The views are handed over from the best routed databases and will be replaced after
+the following items are closed.
+
+* Both levels catch 25 of their 30 drawn mutants, one short of the sign-off bar of 85%. The survivors and the
+  reason each escapes the testbench are listed among the open sign-off items. The top's sign-off also stays open
+  while the slice's is open.
+* The IR figures with the checkerboard bump array are not yet recorded.
+* The register files are the kit's placeholders, without layout and with typical-only timing (see `Views`_).

@@ -154,8 +154,10 @@ Not compared
 - The handed-off constraints name the reference register of each port budget as chosen at the slow corner
   (``flow/common/resolve_sdc.tcl``). Sign-off chooses it at each corner, so at the fast corner a budget may count
   from another register near the mean arrival.
-- The LEF is compared by pin names and die size alone. Its supply pins are the ends of the M9 straps at the die's
-  edges, as in the DEF.
+- The LEF is compared by pin names and die size alone. The abstract that the router writes gives the supply pins
+  only where the M9 straps meet the die's edges, with all of M9 obstructed, so the top's abstract takes its supply
+  pins from the final DEF instead: every M9 strap over its whole length, with M9 left out of the obstruction
+  (``flow/common/abstract_supply.py``).
 - The register file cells in both GDS files are empty, because the kit has no layout for them. The top's
   ``VIA_VIA34``, ``VIA_VIA45`` and ``VIA_VIA56`` cells hold every shape twice, from the flow's merge by cell name,
   with the same geometry.

@@ -23,3 +23,6 @@ ir-bumps-x,qpc_top,GDS,,,,,,,"trial: bump columns near the slices' middles; IR 2
 ir-mesh5,qpc_top,GDS,69.2,0,,1,,,"trial: M8 and M9 of 1.5 um every 5 um (flow setup); IR 1.79%, 2.12%"
 ir-m7x5,qpc_top,GDS,,,,3,,,"trial: M7 over the slices every 1.92 um, both rails' columns by the slices' middles; IR 1.53%, 1.66%"
 signoff-grid,qpc_top,GDS,147.7,0,5.8,2,0,60816,"whole sign-off OPEN on mutants (25/30) and levels; IR 1.55% VDD, 1.33% VSS, shift 0.22%; one-thread placement; 3620 hold buffers (8.0%)"
+ir-checkerboard,qpc_top,GDS,,,,,,,"trial: one 50 um bump array with the rails alternating, fed on M9; slices at 23.6 mW; IR 0.78% VDD, 0.90% VSS, shift 0.15%, 0.17%"
+eco-slice,qpc_slice,ECO,132.1,0,8.1,,0,,"ECO stage on the routed slice: 3 hold buffers, 6 nets routed again; fast hold 6.8 to 8.1 ps (the ECO's own timing)"
+eco-top,qpc_top,ECO,116.3,0,6.0,,0,,"ECO stage on the routed top with the clock muxes in their wrapper: 2 buffers, 4 nets routed again; fast hold 1.6 to 6.0 ps (the ECO's own timing)"

@@ -1,0 +1,62 @@
+ECO stage
+=========
+
+Each level's finished database passes an ECO stage before its final files are written (``flow/common/eco.tcl``,
+run by make in the flow variant ``eco``). The stage loads the slow and the fast corner, extracts the routed
+parasitics and reads them for each corner, sources the level's flow constraints over the built clock tree, and
+reports setup and hold slack and the slew, capacitance and fanout violations. It then repairs design rules, setup
+and hold (hold to the level's margin, only at ends that miss it), with every unchanged cell locked through
+legalization. The nets whose pins changed or moved lose their wires and are routed again, the fillers are put back
+and the figures are reported once more. With nothing to repair the routed database is kept as it is.
+
+The hold repair is limited to ends that miss the margin. Padding every end that meets it narrowly put 461
+buffers into the slice for 3 ends below the margin.
+
+Runs eco-slice and eco-top, on the layouts with the clock muxes built in their wrapper (``build/LEVEL/final/eco.log``)::
+
+    qpc_slice
+    eco before: slow setup 132.1 ps (tns 0.0), hold 22.5 ps (tns 0.0)
+    eco before: fast setup 282.9 ps (tns 0.0), hold 6.8 ps (tns 0.0)
+    eco before: failing ends setup 0, hold 0; pins over slew 9, capacitance 0, fanout 0
+    eco repair: 3 cells added, 0 resized, 0 moved, 0 removed, 6 nets with other pins (hold margin 8 ps)
+    eco after: fast setup 282.9 ps (tns 0.0), hold 8.1 ps (tns 0.0)
+
+    qpc_top
+    eco before: slow setup 116.3 ps (tns 0.0), hold 17.7 ps (tns 0.0)
+    eco before: fast setup 333.8 ps (tns 0.0), hold 1.6 ps (tns 0.0)
+    eco repair: 2 cells added, 0 resized, 0 moved, 0 removed, 4 nets with other pins (hold margin 5 ps)
+    eco after: fast setup 333.8 ps (tns 0.0), hold 6.0 ps (tns 0.0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - fast hold before
+     - fast hold after
+     - cells added
+     - nets routed again
+     - routing violations after
+   * - ``qpc_slice``
+     - 6.8 ps
+     - 8.1 ps
+     - 3
+     - 6
+     - 0
+   * - ``qpc_top``
+     - 1.6 ps
+     - 6.0 ps
+     - 2
+     - 4
+     - 0
+
+The slack above is the ECO's own, on the flow's constraints. The sign-off figures of the same databases are in the
+README and ``runs/signoff.csv``. The nine slew misses of the slice are clock-tree pins at 99 to 101 ps at the slow
+corner, against the flow constraints' 80 ps limit on clock paths. ``repair_design`` leaves clock nets alone, and
+sign-off, which judges clock slew at the typical corner, passes them (worst 35.7 ps against 60 ps).
+
+A trial with 195 ps more setup uncertainty made the slice miss setup by 62.9 ps: the stage resized 196 cells and
+added 3 buffers, reached -1.2 ps, and routed 455 nets again with no violation. A trial with nothing to repair kept
+the database byte for byte. Two runs on one thread gave the same database and parasitics.
+
+The stage does not repeat the top's own hold scheme for its input ports (delay cells beside the port registers):
+its hold repair uses the buffers that the level's cell list allows.
