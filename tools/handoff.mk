@@ -101,10 +101,12 @@ $(HANDOFF_DIR)/qpc_top/qpc_top.gds: $(call built,build/qpc_top/final/qpc_top.gds
 	  -rd out=$@ > $(HANDOFF_LOGS)/qpc_top_gds.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/qpc_top_gds.log; rm -f $@; exit 1; }
 	cat $(HANDOFF_LOGS)/qpc_top_gds.log
 
-$(HANDOFF_DIR)/qpc_top/qpc_top.lef: $(call built,$(top_odb)) tools/abstract.tcl $(HANDOFF_DIR)/qpc_top/signoff.txt
+# the abstract's supply pins are the whole M9 straps, where the bumps land
+$(HANDOFF_DIR)/qpc_top/qpc_top.lef: $(call built,$(top_odb) build/qpc_top/final/qpc_top.def) tools/abstract.tcl flow/common/abstract_supply.py $(HANDOFF_DIR)/qpc_top/signoff.txt
 	@mkdir -p $(HANDOFF_LOGS)
-	ODB=$(top_odb) LEF=$@ $(LAYPNR) -exit -no_splash tools/abstract.tcl > $(HANDOFF_LOGS)/qpc_top_lef.log 2>&1 \
+	ODB=$(top_odb) LEF=$(HANDOFF_LOGS)/qpc_top_edges.lef $(LAYPNR) -exit -no_splash tools/abstract.tcl > $(HANDOFF_LOGS)/qpc_top_lef.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/qpc_top_lef.log; exit 1; }
+	python3 flow/common/abstract_supply.py build/qpc_top/final/qpc_top.def $(HANDOFF_LOGS)/qpc_top_edges.lef $@
 
 $(HANDOFF_DIR)/qpc_top/qpc_top_%.lib: $(call built,$(top_odb) $(top_spefs) $(call slice_view,slow) $(call slice_view,typical) $(call slice_view,fast)) \
   flow/qpc_top/views.tcl flow/qpc_top/views.sdc $(HANDOFF_DIR)/qpc_top/signoff.txt
