@@ -226,3 +226,50 @@ A second reading of the plan worked three more cases through it. Each is listed 
        loop is four cycles and four credits sustain one result per cycle (`Landing FIFO and result credits` in the
        specification).
      - stream (one queue pair at full rate: events and results per cycle, no ``evt_ready`` gap of two cycles)
+
+Review of the closure changes
+-----------------------------
+
+The changes made while closing both levels were read against the requirements in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 8 27 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 23
+     - The top's IR analysis fed each rail from a 50 um grid of its own, 22.6 um from the other rail's, and took
+       each bump over 16 um of an M8 and an M9 strap. At a 50 um bump pitch any two bumps stand 50 um apart, so
+       each rail has half those bumps, and a bump lands on the top metal. The drop was understated.
+     - serious
+     - One array of 7 by 4 bumps at a 50 um pitch, the rails alternating like a checkerboard, each bump feeding
+       the M9 straps of its rail under its pad. A slice counts at the power that the specification implies (its
+       logic from its own analysis plus ten register files at 2.0 mW, 0.2 mW in shift).
+     - sign-off IR of the top in the functional and the shift workload
+   * - 24
+     - ``ring_op`` had to stay idle for 16 ``ring_clk`` cycles after ``ring_rst_n`` rose, so no run presented a
+       ring operation in the first cycle after the ring reset ended. A ring reset synchronizer whose first stage
+       is never cleared releases the ring one edge early and passed every run.
+     - minor
+     - The specification states that the ring registers leave reset after edge 4, that an operation sampled at
+       edge 4 or earlier is ignored, and that only a capture must wait for edge 17.
+     - resets (an operation sampled at edge 4 and one at edge 5 after the release, at three points of the
+       ``ring_clk`` cycle, with and without events)
+   * - 25
+     - The specification allowed up to 8 allocated window entries, from the output queue's limit. The issue rule
+       gives at most 6, so entries 6 and 7 are never allocated and a fault in their logic cannot show at a port.
+     - none
+     - The specification states the bound of 6 with its proof. ``WINDOW_DEPTH`` stays 8, which leaves room for
+       two more pipeline stages.
+     - ``qpc_pipe_window_six``, ``qpc_pipe_allocated_limit_low``, ``qpc_pipe_squash_keeps_stages``
+   * - 26
+     - Synthesis built each clock mux with the consensus term ``clk_0 | clk_1``, which put each clock on two pins
+       and cost every hold check through the mux the spread between them. The top's floorplan script rebuilt the
+       muxes as ``OA22`` cells, so a layout script changed logic that no check compared with the RTL.
+     - minor
+     - The mux wrapper instantiates an ``INVx1`` and an ``OA22x2`` of the kit, so synthesis keeps them.
+     - equivalence of the top's final netlist with its RTL, slices as black boxes

@@ -26,3 +26,5 @@ signoff-grid,qpc_top,GDS,147.7,0,5.8,2,0,60816,"whole sign-off OPEN on mutants (
 ir-checkerboard,qpc_top,GDS,,,,,,,"trial: one 50 um bump array with the rails alternating, fed on M9; slices at 23.6 mW; IR 0.78% VDD, 0.90% VSS, shift 0.15%, 0.17%"
 eco-slice,qpc_slice,ECO,132.1,0,8.1,,0,,"ECO stage on the routed slice: 3 hold buffers, 6 nets routed again; fast hold 6.8 to 8.1 ps (the ECO's own timing)"
 eco-top,qpc_top,ECO,116.3,0,6.0,,0,,"ECO stage on the routed top with the clock muxes in their wrapper: 2 buffers, 4 nets routed again; fast hold 1.6 to 6.0 ps (the ECO's own timing)"
+signoff-eco-trial,qpc_slice,GDS,9.1,0,6.9,,0,10406,"whole sign-off after the ECO stage, with an unfinished copy of the new bench: mutants 26/30; gatesim failed on that copy's edge count, and passes with the committed bench; IR 0.30% VDD, 0.26% VSS"
+signoff-eco-trial,qpc_top,GDS,117.1,0,5.2,,0,60816,"whole sign-off after the ECO stage with the clock muxes in their wrapper: mutants 25/30 (open); record failed on the figures recorded before the bump model changed (power 128.8 mW against 317.0); IR 0.78% VDD, 0.90% VSS"
