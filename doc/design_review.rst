@@ -63,8 +63,8 @@ Findings
      - The top left reset before the slices. A ring capture in the first cycle after reset missed the slice nodes,
        and the top returned result credits to slices still in reset.
      - serious
-     - Every register of a domain leaves reset on the same edge, and ``ring_op`` stays idle for 16 ``ring_clk``
-       cycles after ``ring_rst_n`` rises.
+     - Every register of a domain leaves reset on the same edge. After ``ring_rst_n`` rises, shift and update
+       may be sampled from edge 5 and a capture from edge 17 (finding 24).
      - ring (capture after the ring reset), resets (an event in the first allowed cycle after a ``clk`` reset, an
        update in the first allowed cycle after a ring reset), ``qpc_link``, ``qpc_link_credits_dropped``
    * - 7
@@ -116,7 +116,8 @@ Checked without finding a fault
 
 The macro fit, the top outline, the spine tracks, the pin counts per edge, the SRAM read paths, the port budgets
 against wire distance, the latency of 12 cycles, the shift stagger against the 10 ns period, the hold buffer share
-and the IR split were recomputed and hold. The forwarding loop closes at SS with about 70 ps to spare in RVT cells
+and the IR split were recomputed and hold. The SRAM read paths were timed on the typical-only SRAM model, so their
+margins are estimates. The forwarding loop closes at SS with about 70 ps to spare in RVT cells
 at a window depth of 8, an estimate that rests on the typical-only SRAM model.
 
 Changes after the review
@@ -271,5 +272,6 @@ The changes made while closing both levels were read against the requirements in
        and cost every hold check through the mux the spread between them. The top's floorplan script rebuilt the
        muxes as ``OA22`` cells, so a layout script changed logic that no check compared with the RTL.
      - minor
-     - The mux wrapper instantiates an ``INVx1`` and an ``OA22x2`` of the kit, so synthesis keeps them.
+     - The mux wrapper instantiates an ``INVx1`` and an ``OA22x2`` of the kit, so synthesis keeps them, and no
+       layout script rebuilds the muxes.
      - equivalence of the top's final netlist with its RTL, slices as black boxes

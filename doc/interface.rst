@@ -507,8 +507,8 @@ Where requests meet
      - no event issues during the sweep
    * - replay log
      - write at S0 and replay read
-     - never the same entry, because an entry stays live from S0 to its commit and at most
-       6 + ``WINDOW_DEPTH`` are live
+     - never the same entry, because an entry stays live from S0 to its commit and at most 12 of the 128 are
+       live
    * - event buffer
      - write and read on one edge
      - an empty buffer is bypassed by a register, so no read returns the entry being written

@@ -92,7 +92,9 @@ The three clocks are asynchronous to each other. The block has three modes, chos
      - ``clk``
 
 Every clock mux is in the top, behind the ``qpc_clock_mux`` wrapper, with one pair for each of the five shift
-groups. The core mux of group g selects the group's delayed ``scan_clk`` when ``test_mode`` and ``scan_en`` are both
+groups. The wrapper instantiates an ``INVx1`` and an ``OA22x2`` of the kit, so synthesis keeps the mux as written and
+adds no term that puts one clock on two pins.
+The core mux of group g selects the group's delayed ``scan_clk`` when ``test_mode`` and ``scan_en`` are both
 1, and ``clk`` otherwise. The ring mux sits behind it and selects the output of the core mux when ``test_mode`` is
 1, and ``ring_clk`` otherwise. A slice has only the clock ports ``clk`` and ``ring_clk`` and is clocked the same way
 in every mode, so its timing views hold in every mode. In the test modes one clock reaches both slice clock pins,
@@ -719,8 +721,8 @@ Replay log
 
 An event holds its log entry from S0 until it commits at C5, including any replay. Entries are freed by the
 wrap-around of the 7-bit index, with no pointer of their own. The event credits bound the events in S0 and the input
-FIFO to 6, and the window bounds the rest to ``WINDOW_DEPTH``, so at most 6 + ``WINDOW_DEPTH`` entries are live (14
-at depth 8, 18 at depth 12). The log has 128 entries, the depth of one macro, so the index of a new event never
+FIFO to 6, and the rest hold window entries, of which at most 6 are allocated (`Window depth`_). At most 12 entries
+are therefore live at any depth. The log has 128 entries, the depth of one macro, so the index of a new event never
 reaches a live entry.
 
 Latency
@@ -862,7 +864,8 @@ In shift mode group N receives ``scan_clk`` N steps late. Each slice group has i
 ``scan_clk`` directly and the line of group g is fed from that of group g - 1, so the four identical slices shift at
 different times. One cell delays about 43 ps at FF and 92 ps at SS (Liberty tables), so one step is about 0.52 ns at
 FF and 1.1 ns at SS. With tree skew each step must keep at least 400 ps at FF. The largest offset is four steps,
-about 4.4 ns at SS, which is below half the 10 ns shift period. Placement measures the steps.
+about 4.4 ns at SS, which is below half the 10 ns shift period. The clock check of the routed top measures the
+steps.
 
 Every slice chain starts at a top flop on the group 0 clock, passes a ``DLLx1`` lockup latch on the same clock and
 then enters the slice. It leaves the slice into a top flop. Every scan port is therefore timed against the group 0

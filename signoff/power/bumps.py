@@ -6,7 +6,7 @@ DIE = (341.28, 178.2)
 PITCH = 50.0
 PAD = 16.0
 # one bump array at a 50 um pitch, centred on the die, the rails alternating like a checkerboard:
-# 7 columns by 4 rows, 14 bumps a rail, six over each slice and two over the middle of the top
+# 7 columns by 4 rows, 14 bumps a rail, six over each slice and four over the middle of the top
 FIRST = (20.64, 14.1)
 # centre lines of the M9 straps, as flow/qpc_top/pdn.tcl places them (offset 2.48 um from the core at 2.16 um,
 # 1.5 um wide, 5 um pitch, VSS first); a bump feeds the straps of its rail under its pad
