@@ -100,7 +100,7 @@ handoff_lefs = $(if $(filter model,$(1)),$(PLATFORM_LEF_DIR)/asap7_tech_1x_20120
 handoff_session = SIDE=$(1) CORNER=$(2) WORK=$(HANDOFF_CHECKS) LEFS="$(call handoff_lefs,$(1))" LIBS="$(call check_libs,$(2))" \
   SLICE_LIB=$(HANDOFF_DIR)/qpc_slice/qpc_slice_$(HANDOFF_VIEW_$(2)).lib TOP_LIB=$(HANDOFF_DIR)/qpc_top/qpc_top_$(HANDOFF_VIEW_$(2)).lib \
   SPEF=$(HANDOFF_DIR)/qpc_top/qpc_top_$(HANDOFF_VIEW_$(2)).spef NETLIST=$(HANDOFF_DIR)/qpc_top/qpc_top.v \
-  SDC=$(HANDOFF_DIR)/qpc_top/qpc_top.func.sdc REPORT=$(HANDOFF_CHECKS)/$(1)_$(2).tsv \
+  SDC=constraints/qpc_top.func.sdc REPORT=$(HANDOFF_CHECKS)/$(1)_$(2).tsv \
   $(OPENROAD) checks/handoff_timing.tcl > $(HANDOFF_CHECKS)/$(1)_$(2).log 2>&1 \
   || grep -m 1 '^FAIL' $(HANDOFF_CHECKS)/$(1)_$(2).log || echo "FAIL $(1) $(2): the session ended early, see $(HANDOFF_CHECKS)/$(1)_$(2).log"
 handoff_compare = WORK=$(HANDOFF_CHECKS) LEF=$(1) DEF=$(TOP_DEF) SIGNOFF=$(HANDOFF_SIGNOFF)/qpc_top tclsh checks/handoff_views.tcl

@@ -50,7 +50,8 @@ out byte for byte the same, so the driver's delay does not enter the arcs with t
 Read-back
 ---------
 
-``checks/handoff_timing.tcl`` times two designs with the top's functional constraints as handed off: a wrapper
+``checks/handoff_timing.tcl`` times two designs with the top's functional constraints
+(``constraints/qpc_top.func.sdc``, which picks each budget's reference register as it is read): a wrapper
 that instantiates ``qpc_top`` from its LEF and Liberty, with the final netlist's own ports, and the final netlist
 with the slices by their Liberty and the top's SPEF. Setup is read at SS and hold at FF, one session each.
 ``checks/handoff_views.tcl`` then compares the two per port, compares the flat reading with sign-off's figures,
@@ -63,7 +64,7 @@ by that arrival before it is compared, and must then lie within 15 ps of the fla
 .. list-table::
    :header-rows: 1
 
-   * - figure
+   * - figure (run ``release-1.0``)
      - SS setup
      - FF hold
    * - ports compared, in the view on the same clock
@@ -80,7 +81,7 @@ by that arrival before it is compared, and must then lie within 15 ps of the fla
      - +0.3 to +2.5
    * - worst slack of the flat reading, sign-off's
      - 117.9 ps, 117.9 ps
-     - 0.6 ps, 0.6 ps
+     - 5.2 ps, 5.2 ps (0.6 ps on the try run's layout, before the ECO stage)
    * - output ports of sign-off's report more than 1 ps from the flat reading
      - 0 of 748
      - 0 of 748
@@ -164,3 +165,17 @@ Not compared
 - The IR results are sign-off's files, copied unchanged.
 - ``make handoff`` has not been run into ``build/handoff``, because the present build has no sign-off of its
   layouts.
+
+Release run
+-----------
+
+In run ``release-1.0`` (``runs/runs.csv``) ``make handoff`` ran after ``make signoff`` in the same clean checkout.
+Its first pass stopped at the read-back: the sessions read the handed-off constraints, which name each reference
+register by its instance pin, and the wrapper has no such pin (``STA-0130``). The read-back now reads the mode's own
+constraints file, and then passed with the figures in the table above, which equal the try run's apart from the
+hold slack that the ECO stage raised::
+
+    PASS handoff SS setup: 1498 ports of the view within 15 ps of the flat slack
+    PASS handoff SS setup: flat worst slack 117.9 ps, sign-off's 117.9 ps
+    PASS handoff FF hold: 1498 ports of the view within 15 ps of the flat slack
+    PASS handoff FF hold: flat worst slack 5.2 ps, sign-off's 5.2 ps
