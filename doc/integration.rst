@@ -367,7 +367,8 @@ shift run. The register files are counted with at least the specification's 2.0 
 Figures
 -------
 
-The figures below change with each layout and are replaced at release. Runs are named as in the table of runs.
+The figures below come from run ``release-1.0`` (``runs/runs.csv``): ``make signoff`` of a clean checkout, with the
+project's own checks, and ``make handoff`` after it.
 
 .. list-table::
    :header-rows: 1
@@ -375,78 +376,66 @@ The figures below change with each layout and are replaced at release. Runs are 
    * - Figure
      - ``qpc_slice``
      - ``qpc_top``
-     - Run
-   * - setup slack at SS, worst mode (estimate)
+   * - setup slack at SS, worst mode
      - +9.1 ps
-     - +147.7 ps
-     - slice signoff-onethread, top signoff-grid
-   * - hold slack at FF, worst mode (estimate)
-     - +6.8 ps
-     - +5.8 ps
-     - slice signoff-onethread, top signoff-grid
-   * - flat hierarchy, register to register (estimate)
+     - +117.1 ps
+   * - hold slack at FF, worst mode
+     - +6.9 ps
+     - +5.2 ps
+   * - flat hierarchy, register to register
      -
-     - setup +139.4 ps at SS, hold +5.8 ps at FF, every mode
-     - run record Project checks on the routed levels
+     - setup +132.0 ps at SS; hold +5.2 ps at FF in functional mode, -3.7 ps at SS and -6.7 ps at FF in shift and
+       capture mode (open)
    * - ``clk`` insertion delay, mean at the registers
      -
-     - 422.5 ps SS, 297.1 ps TT, 226.8 ps FF
-     - signoff-grid
+     - 433.1 ps SS, 230.8 ps FF
    * - ``ring_clk`` insertion delay, mean at the registers
      -
-     - 477.9 ps SS, 330.6 ps TT, 247.1 ps FF
-     - signoff-grid
-   * - ``scan_clk`` insertion delay, mean at the group 0 registers
-     -
-     - 608.3 ps SS, 424.6 ps TT, 319.8 ps FF
-     - signoff-grid
+     - 504.1 ps SS, 258.8 ps FF
    * - port skew, port registers against the mean arrival
-     -
-     - 10.5 ps
-     - signoff-grid
+     - 35.0 ps
+     - 8.2 ps
    * - functional skew over the hierarchy at SS
      -
-     - 50.2 ps on ``clk``, 17.1 ps on ``ring_clk``
-     - run record Project checks on the routed levels
+     - 71.4 ps on ``clk``, 13.7 ps on ``ring_clk``
    * - shift stagger, closest pair of groups
      -
-     - 923.4 ps at SS, 453.5 ps at FF
-     - run record Project checks on the routed levels
+     - 917.7 ps at SS, 442.5 ps at FF
    * - largest shift offset from group 0
      -
-     - 3,944 ps at SS, 1,942 ps at FF
-     - run record Project checks on the routed levels
+     - 3,961 ps at SS, 1,952 ps at FF
    * - power at TT, functional and shift (estimate)
      - 70.6 mW and 9.9 mW
-     - 317.0 mW and 45.4 mW, slices included
-     - slice signoff-onethread, top signoff-grid
+     - 128.8 mW and 19.0 mW, slices at 23.6 and 3.3 mW
    * - static IR drop, functional, ``VDD`` and ``VSS`` (estimate)
      - 0.30% and 0.26%
-     - 1.55% and 1.33%
-     - slice signoff-onethread, top signoff-grid
+     - 0.78% and 0.90%
    * - static IR drop, shift, ``VDD`` and ``VSS`` (estimate)
      - 0.04% and 0.03%
-     - 0.22% and 0.19%
-     - slice signoff-onethread, top signoff-grid
+     - 0.15% and 0.17%
+   * - hand-off read-back, view against flat, all 1,498 ports
+     -
+     - within 9.3 ps at SS (setup), 4.6 ps at FF (hold)
 
 The slack figures include paths through the register files, and the power and IR figures their power, so these
 rest on the typical-only register-file models and are estimates. The worst setup and hold paths of both levels do
 not pass a register file.
 
-The power and IR figures of these runs count each register file at its Liberty power plus the specification's
-figure, about three times the specification's figure, so they are pessimistic. The top's IR figures of
-signoff-grid were taken with each rail fed from an array of its own, 28 bumps a rail at a 50 um pitch on M8 and M9,
-and with each slice at the 70.6 mW of its own run. They are to be replaced by an analysis with the bump array
-described in `Power`_.
+The slice's own power and IR figures count each register file at its Liberty power plus the specification's
+figure, about three times the specification's figure, so they are pessimistic. At the top each slice counts at the
+power that the specification implies (its logic from its own analysis plus ten register files at 2.0 mW, 0.2 mW in
+shift), and the top's own register files at their Liberty power plus the specification's figure.
 
 Open items
 ----------
 
-The block is not signed off. The views are handed over from the best routed databases and will be replaced after
-the following items are closed.
+The block is not signed off. The views are handed over from the release run's databases and will be replaced
+after the following items are closed.
 
-* Both levels catch 25 of their 30 drawn mutants, one short of the sign-off bar of 85%. The survivors and the
-  reason each escapes the testbench are listed among the open sign-off items. The top's sign-off also stays open
-  while the slice's is open.
-* The IR figures with the checkerboard bump array are not yet recorded.
+* The top catches 25 of its 30 drawn mutants, one short of the sign-off bar of 85%, after three attempts at better
+  tests. The survivors and the rules that keep a port-level test from each are listed among the open sign-off
+  items. The slice passes its sign-off.
+* Flat timing of the hierarchy misses hold in shift and capture mode, by 6.7 ps at FF and 3.7 ps at SS, on scan
+  hops inside ``u_slice2`` and ``u_slice3`` from the ``ring_clk`` tree to the ``clk`` tree. Functional mode meets
+  hold flat.
 * The register files are the kit's placeholders, without layout and with typical-only timing (see `Views`_).

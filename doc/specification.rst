@@ -21,26 +21,35 @@ Levels and instances
    * - Level
      - Module
      - Instances
-     - Own cells (synthesized)
+     - Synthesized cells
+     - Placed cells (routed)
      - Flops
      - SRAM macros
    * - Partition
      - ``qpc_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 12,972
+     - 12,718
+     - 17,910
      - 4,513
      - 10 ``fakeregfile_128x64`` (8 context, 2 replay log)
    * - Top
      - ``qpc_top``
      - one
-     - 10,771
+     - 10,488
+     - 25,405
      - 4,893
      - 4 ``fakeregfile_64x64`` (2 event buffer, 2 result buffer)
 
 The slice is hardened once and placed four times. Its one parameter is ``WINDOW_DEPTH``, the number of window
-entries, which is 8 and may be set from 6 to 12. The block contains 44 macros and about 63,000 synthesized cells
-(4 x 12,972 + 10,771), well below the first estimate of 102,000 cells, because both the flop count and the cells
-per flop came out lower than estimated. Placement adds taps, buffers and the clock tree to these counts.
+entries, which is 8 and may be set from 6 to 12. Synthesized cells are counted without buffers and ties, and placed
+cells without fill, decap and tap cells, on the routed layouts of the release run. Placement adds the scan swap, the
+clock trees, hold buffers (about 2,500 in a slice and 3,700 in the top) and repair buffers, so a slice grows by
+about 5,200 cells and the top by about 14,900.
+
+The planned size of the block is therefore about 18,000 placed cells a slice and 25,000 in the top, 97,000 in all
+(4 x 17,910 + 25,405 = 97,045), with 44 macros. The requirement's estimate was 22,000 a slice and 14,000 in the top,
+102,000 in all. The slices came out smaller, because both the flop count and the cells per flop are below the
+estimate, and the top larger, because placement nearly triples its synthesized netlist.
 
 Clocks, resets and modes
 ------------------------
@@ -902,14 +911,14 @@ its east edge, which faces the spine.
      - Count
      - Area (um2)
    * - cells with scan flops (depth 8)
-     - 12,972
-     - 2,464
+     - 12,945
+     - 2,478
    * - ``fakeregfile_128x64`` (8.36 by 33.6 um)
      - 10
      - 2,809
    * - total
      -
-     - 5,273
+     - 5,287
 
 .. list-table::
    :header-rows: 1
@@ -921,7 +930,7 @@ its east edge, which faces the spine.
    * - die (1.08 um margin)
      - 128.4 by 81.0 um, 1.58:1
    * - utilization at floorplan
-     - 54.0%
+     - 53.1%
    * - middle band between the macro rows
      - 11.6 um
 

@@ -1,9 +1,10 @@
 Project checks on the routed levels
 ===================================
 
-``make checks`` ran on the final netlists and parasitics of both levels, the slice's from its whole sign-off run
-and the top's from its own, on the layouts with the slice's aligned clock ports and the top's denser grid. Each
-check was first seen to fail on its bad input in ``tests/cases`` (``make check-fail-cases``).
+``make checks`` ran in run ``release-1.0`` (``runs/runs.csv``), the ``make signoff`` of a clean checkout, on the
+final netlists and parasitics of both levels: the layouts with the clock muxes built in their wrapper and the ECO
+stage on each routed database. Each check was first seen to fail on its bad input in ``tests/cases`` (``make
+check-fail-cases``). Flat timing fails hold in the test modes. The other checks pass.
 
 Flat timing
 -----------
@@ -20,18 +21,57 @@ path, and every mode is timed at SS and FF, one corner a session. Register-to-re
      - hold SS
      - hold FF
    * - func
-     - +139.4
-     - +336.8
-     - +21.4
-     - +5.8
+     - +132.0
+     - +329.6
+     - +16.6
+     - +5.2
    * - shift
-     - +4,869.8
-     - +4,914.5
-     - +21.4
-     - +5.8
+     - +4,849.2
+     - +4,909.7
+     - **-3.7**
+     - **-6.7**
    * - capture
+     - +132.0
+     - +329.6
+     - **-3.7**
+     - **-6.7**
+
+The misses in shift and capture mode are scan hops inside ``u_slice2`` and ``u_slice3`` from a ring node flop on
+the slice's ``ring_clk`` tree to one on its ``clk`` tree. In the test modes both slice pins take one group clock::
+
+    Startpoint: u_slice2/u_ring_node.segment[0]$_DFFE_PP_
+    Endpoint: u_slice2/u_ring_node.snapshot[24]$_SDFFE_PP0P_
+                         1625.1 1625.1   clock network delay (propagated)
+                                1662.1   data arrival time
+                            7.9 1668.8   library hold time
+                                  -6.7   slack (VIOLATED)
+
+At FF the capturing flop's clock arrives 35.8 ps after the launching flop's, after pessimism removal, against 37.0
+ps of data delay and a 7.9 ps hold time. Twenty hops miss at FF and eight at SS, in these two slices alone. The
+functional check of the clocks shows the same shift between the groups: ``clk`` reaches the five groups from 390.9
+to 462.3 ps at SS, against 50.2 ps of spread on the layouts before the clock muxes moved into their wrapper. Each
+level's own sign-off meets hold, with the slice's two clock pins driven alike. The miss stays
+open: the fix is a top-level ECO that balances each slice's two clock pins in the test modes, and both levels'
+sign-off and these checks must then run again.
+
+On the earlier layouts the same check gave, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - func
      - +139.4
      - +336.8
+     - +21.4
+     - +5.8
+   * - shift and capture
+     - +139.4 (capture), +4,869.8 (shift)
+     - +336.8, +4,914.5
      - +21.4
      - +5.8
 
@@ -48,9 +88,9 @@ back by that much in the slice's flow, the worst hold on the flat hierarchy is +
 the slice's own figure of +6.8 ps.
 
 The shift-mode exception between groups cuts hold on all 540 slice input pins between shift groups, and setup
-between them is kept (+10,145 ps at FF). In capture mode ``ring_in`` and ``ring_op`` are idle by case analysis and
-``ring_out`` has its setup cut and its hold kept (+162.3 ps at FF); the ring between nodes runs on ``clk`` with
-+103.3 ps hold at FF. These confirm review findings 7 and 8 on the flat hierarchy.
+between them is kept (+10,130.1 ps at FF). In capture mode ``ring_in`` and ``ring_op`` are idle by case analysis and
+``ring_out`` has its setup cut and its hold kept (+193.2 ps at FF); the ring between nodes runs on ``clk`` with
++107.5 ps hold at FF. These confirm review findings 7 and 8 on the flat hierarchy.
 
 A first version of the check took every path, ports included, and failed shift hold by 1,676 ps at SS. The port
 budgets count from the mean clock arrival, which a flat reading in shift mode takes over the staggered slice groups
@@ -74,15 +114,15 @@ Clocks and layout targets
    * - target
      - figure
    * - shift stagger, closest pair of groups
-     - 923.4 ps at SS, 453.5 ps at FF (at least 400)
+     - 917.7 ps at SS, 442.5 ps at FF (at least 400)
    * - largest shift offset
-     - 3,944 ps at SS, 1,942 ps at FF (under 5,000)
+     - 3,961.0 ps at SS, 1,952.3 ps at FF (under 5,000)
    * - functional skew over the hierarchy
-     - 50.2 ps on ``clk`` (21,359 flops) and 17.1 ps on ``ring_clk`` (1,590 flops) at SS; 29.3 and 4.7 ps at FF
+     - 71.4 ps on ``clk`` (21,359 flops) and 13.7 ps on ``ring_clk`` (1,590 flops) at SS; 33.2 and 6.9 ps at FF
    * - SLVT share
-     - slice 2.1%, top 5.3%, hierarchy 2.9%
+     - slice 2.1% of 17,910 cells, top 5.3% of 25,405, hierarchy 2.9% of 97,045
    * - hold buffers
-     - slice 6.8% (2,535 buffers), top 8.0% (3,620), hierarchy 7.0% of cell area
+     - slice 6.8% (2,538 buffers), top 8.1% (3,740), hierarchy 7.1% of cell area
    * - slice outline and starting utilization
      - 128.47 x 81.00 um (1.586), 53.1%
    * - top channels

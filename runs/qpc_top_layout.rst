@@ -61,6 +61,13 @@ from 540 to 426. The flow's repair on global routes had padded 1,958 to 2,851 ce
 now pads only the failing ones. Most of the remaining hold cells sit on the payload bus input stage, whose 576
 ends were each 50 short before repair, from the 5% derates on a 430 ps tree against a minimum input delay of 0.
 
+The muxes are now an ``INVx1`` and an ``OA22x2`` of the kit inside their wrapper (``rtl/common/qpc_clock_mux.sv``),
+so synthesis keeps them as written and the floorplan script no longer edits logic. Timing repair resized each
+``OA22x2`` to SLVT, as it had the rebuilt cells. On the release run's layout the top has 3,740 hold cells (8.1%),
+setup +117.1 ps and hold +5.2 ps in sign-off, after the ECO stage (``runs/eco.rst``). The clock tree built on it
+spreads ``clk`` over the five groups by 71.4 ps at SS, against 50.2 ps before, and the flat timing check misses
+hold in the test modes on scan hops inside two slices (``runs/own_checks.rst``).
+
 Routing
 -------
 

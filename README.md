@@ -8,63 +8,81 @@ pairs each in ten register-file macros and forward speculative contexts from an 
 one queue pair issue back to back. A top level (`qpc_top`) steers events by queue-pair number, merges the results
 and carries the receive parser's 576-bit payload bus from south to north. The block is built in ASAP7.
 
-![routed top level: four slices around the spine](runs/qpc_top_route.png)
+<img src="runs/qpc_top_route.png" alt="routed top level: four slices around the spine" width="600">
 
-The design is **not signed off**. Both levels are routed to GDS. The slice's whole sign-off run ends SIGNOFF OPEN
-with only its mutant score open, and the top's run ends SIGNOFF OPEN with its own mutant score and the levels
-check, which follows the slice, open. Every item still open is listed below and in `signoff/pending`. The figures come from the
-layouts of commit c94c7e5, their whole sign-off runs and the project's checks (`make signoff`); the run records are
-in `runs/`.
+The design is **not signed off**. The slice's whole sign-off run ends **SIGNOFF PASS**. The top's ends SIGNOFF OPEN
+with its mutant score alone open (25 of 30 against a bar of 26, after three attempts at better tests), and the
+project's flat timing check misses hold across the hierarchy in shift and capture mode by up to 6.7 ps. Everything
+else passes. Both items are listed below and in `signoff/pending`. The figures below come from one `make signoff` of
+commit feadf75 from a clean checkout with an empty `build/`, followed by `make handoff` in the same checkout (run
+`release-1.0` in `runs/runs.csv`). Register-file paths, power and IR rest on the kit's typical-only register-file
+models and are estimates.
 
 Targets and results
 -------------------
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS (5% OCV, 35 ps) | 1.176 ns, all modes | slice +9.1 ps, top +147.7 ps | sign-off slack | met |
-| hold at FF (8 ps) | all modes | slice +6.8 ps, top +5.8 ps | sign-off slack | met |
-| flat timing over the hierarchy | all modes, SS and FF | setup +139.4 ps at SS; hold +5.8 ps at FF in every mode | `make check-flat-timing` | met |
-| ring and scan clocks | 200 MHz, 100 MHz, asynchronous | timed in func and shift modes | sign-off slack, constrained | met |
-| port budgets | events 530 ps, results 470, bus 590, ring 2.0 ns | port skew slice 35.0 ps, top 10.5 ps | sign-off sdc, clocks | met |
-| shift stagger | 400 ps between groups at SS and FF | 923 ps at SS, 454 ps at FF; largest offset 3.94 ns | `make check-clocks` | met |
-| functional skew | 100 ps over the hierarchy | 50.2 ps on clk, 17.1 ps on ring_clk (SS) | `make check-clocks` | met |
-| scan chains | 40, 8 a group, within 5% | 40; 564 to 604 flops, spread 0.18% | `make check-layout-targets`, `check-scan-shift` | met |
-| SLVT share | at most 32% of cells | slice 2.1%, top 5.3%, hierarchy 2.9% | `make check-layout-targets` | met |
-| hold buffers | under 10% of cell area | slice 6.8%, top 8.0%, hierarchy 7.0% | `make check-layout-targets` | met |
-| slice outline | about 1.6:1, 53% starting utilization, M1 to M6 | 128.5 x 81.0 um (1.59:1), 53.1% | layout checks | met |
-| top channels | at most 12 um, M1 to M7, M8 and M9 power | 11.88 um | `make check-layout-targets` | met |
-| static IR drop, functional peak | slice 0.8%, top 1.6% | slice 0.30%, top 1.55% VDD, 1.33% VSS | sign-off ir | met |
-| static IR drop, shift | slice 0.8%, top 1.6% | slice 0.04%, top 0.22% | sign-off ir, `-D ir=shift` | met |
+| core clock, setup at SS (5% OCV, 35 ps) | 1.176 ns, all modes | slice +9.1 ps (scan input port; forwarding loop +139.4 ps), top +117.1 ps (`res_ready`) | sign-off slack, `runs/functional_paths.rst` | met |
+| hold at FF (8 ps) | all modes | slice +6.9 ps, top +5.2 ps | sign-off slack | met |
+| flat timing over the hierarchy | all modes, SS and FF | setup +132.0 ps at SS; hold +5.2 ps at FF in functional mode, **-3.7 ps at SS and -6.7 ps at FF in shift and capture** | `make checks` (flat timing) | **open** |
+| ring and scan clocks | 200 MHz, 100 MHz, asynchronous | timed in functional and shift modes | sign-off slack, constrained | met |
+| port budgets | events 530 ps, results 470, bus 590, ring 2.0 ns | port skew slice 35.0 ps, top 8.2 ps | sign-off sdc, clocks | met |
+| shift stagger | 400 ps between groups at SS and FF | 917.7 ps at SS, 442.5 ps at FF; largest offset 3.96 ns | `make checks` (clocks) | met |
+| functional skew | 100 ps over the hierarchy | 71.4 ps on `clk`, 13.7 ps on `ring_clk` (SS) | `make checks` (clocks) | met |
+| scan chains | 40, 8 a group, within 5% | 40; 564 to 604 flops, spread 0.18% | `make checks` (layout targets, scan shift) | met |
+| SLVT share | at most 32% of cells | slice 2.1%, top 5.3%, hierarchy 2.9% | `make checks` (layout targets) | met |
+| hold buffers | under 10% of cell area | slice 6.8%, top 8.1%, hierarchy 7.1% | `make checks` (layout targets) | met |
+| slice outline | about 1.6:1, 53% starting utilization, M1 to M6 | 128.5 x 81.0 um (1.59:1), 53.1% | `make checks` (layout targets) | met |
+| top channels | at most 12 um, M1 to M7, M8 and M9 power | 11.88 um | `make checks` (layout targets) | met |
+| static IR drop, functional peak (estimate) | slice 0.8%, top 1.6% | slice 0.30% VDD, 0.26% VSS; top 0.78% VDD, 0.90% VSS | sign-off ir | met |
+| static IR drop, shift (estimate) | slice 0.8%, top 1.6% | slice 0.04%, 0.03%; top 0.15%, 0.17% | sign-off ir, `-D ir=shift` | met |
 | throughput | 1.0 events per cycle | 1.000; 1.000 events and results per cycle on one queue pair | bench workload, stream | met |
 | latency | at most 14 cycles | 12 | bench latency | met |
-| cells | slice about 22,000, top about 14,000 | slice 12,718 synthesized (17,907 placed), top 10,650 synthesized (25,057 placed) | synthesis, sign-off size | below the estimate |
+| placed cells | about 102,000 (slice about 22,000, top about 14,000) | 97,045: 4 x 17,910 in the slices and 25,405 in the top | `make checks` (layout targets) | below the estimate |
 | DRC, LVS | no class beyond a stock block's | slice 0 and pass, top 0 and pass | sign-off drc, lvs | met |
-| mutants | 85% of 30, 70% of 20 control | slice 83.3% and 80%, top 83.3% and 100% | sign-off mutants | **open** (both levels) |
+| equivalence | netlists equal to the RTL | slice and top pass in sign-off; the top's final netlist, slices as black boxes, equivalent | sign-off equiv, `make equiv-top` | met |
+| mutants | 85% of 30, 70% of 20 control | slice 86.7% and 85%, top 83.3% and 100% | sign-off mutants | **open** (top) |
 | coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.5% | sign-off coverage | met |
 
-The block holds about 62,000 synthesized cells against the requirement's estimate of 102,000. Its flop count per
-slice (4,513 against 5,500) and cells per flop are below the estimate. No more than six window entries are ever
-busy, so a deeper window would only add unused cells, and `WINDOW_DEPTH` stays at its planned 8
-(`runs/synthesis.rst`).
+Open items
+----------
 
-Each level catches 25 of its 30 drawn mutants against a bar of 26. In the slice, three survivors change the reset of
-the window state or of entry 7's version bit, and at most six of the eight window entries are ever busy, so no run
-shows them. One holds a bit of the committed-event snapshot that only four million events would set, and one
-changes the register files' write address while no write is enabled. In the top, two survivors sit in a slice's
-window entry 6, one inverts a shift-clock delay tap, which changes only a clock's phase in shift mode, one inverts
-the clock of an output-queue entry's gate, which then writes the same data half a cycle early, and one drops the
-clear of the ring reset synchronizer's first stage, which releases the ring domain one edge early. None shows at a
-port in a short run, and the bench may not look inside the design. The top's functional IR drop met its share once the top's M7 over the slices was made five times denser,
-the M8 and M9 mesh twice as dense, and both rails' bumps set over the middle of each slice
-(`runs/qpc_top_ir.rst`). Its figures count each register file at its Liberty power plus the specification's 2.0 or
-1.5 mW, about three times the specification's figure, so they are pessimistic.
+- **Top mutant score, 25 of 30 (bar 26).** Two survivors sit in window entry 6 of a slice, which is never
+  allocated: the specification (section Window depth) proves that at most six entries are allocated and that I0
+  takes the lowest free one. Two change only a slice's clock in shift mode (a stuck shift clock in one clock
+  mux, an inverted tap of a shift delay line), where the RTL ties `scan_out` low; the scan shift simulation of the
+  routed netlists checks the chains. One inverts the clock of an output-queue entry's gate, which then writes the
+  same data half a cycle early, and the issue rule never lets an entry be written in the cycle in which it is read.
+  The slice passes its bar at 26 of 30.
+- **Flat hold in shift and capture mode, -6.7 ps at FF and -3.7 ps at SS.** The failing hops are scan hops inside
+  `u_slice2` and `u_slice3`, from a ring node flop on the slice's `ring_clk` tree to one on its `clk` tree. In the
+  test modes both slice pins take one group clock, and the top's clock tree now delivers `clk` to those slices
+  later against `ring_clk` than the slice's own repair allowed for. Each level's sign-off meets hold, and
+  functional mode meets it flat at +5.2 ps. The fix is a top-level ECO that balances the two slice clock pins in
+  the test modes.
+- The register files are the kit's placeholders, with typical-only timing and no layout, so every figure that
+  involves them is an estimate.
+
+Release
+-------
+
+Release 1.0 is commit 5e0b650. The figures above come from `make signoff` of commit feadf75 in a clean checkout with
+an empty `build/`. The commits between the two change only documents, run records and the constraints file that the
+hand-off's read-back check reads; `make handoff` ran in that checkout with the read-back as in 5e0b650, after its
+first pass had stopped on the handed-off constraints (`runs/handoff.rst`). It built `build/handoff`: for each level
+the GDS (the top's with the slice merged), LEF abstract, Liberty at SS, TT and FF, final netlist, scan chain list,
+SPEF at SS and FF, the constraints of the functional, shift and capture modes, and the static IR results of both
+workloads. The integration notes (`doc/integration.rst`) describe the views and how to use them. The release is not
+signed off: the items above stay open.
 
 RTL freeze
 ----------
 
-The RTL was frozen at commit c8051d0. One change followed, from a review case: the core reset is now synchronized
-on both edges, so that `evt_ready` and `res_valid` change only on a clock edge (commit e6edb23). A later RTL change
-needs a reason from a report, a review or a failing test, named in its commit message.
+The RTL was frozen at commit c8051d0. Two changes followed, each with its reason in the commit message: the core
+reset is synchronized on both edges, so that `evt_ready` and `res_valid` change only on a clock edge (e6edb23), and
+each clock mux is built from kit cells inside its wrapper, so that synthesis adds no consensus term and no layout
+script rebuilds it (dec5a87).
 
 Documents
 ---------
@@ -78,13 +96,15 @@ Building and testing
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench, mutant
 and coverage checks on both levels, the slice's flow through placement with its constraint, macro and supply
 checks, the equivalence of the placed slice with its RTL, early sign-off of both levels and the layout check of the
-placed slice. `make signoff` builds both levels to GDS and runs the sign-off command on each, in both IR workloads,
-then the project's own checks (`make checks`: flat timing, scan shift simulation, four-state simulation, clock and
-layout targets; `make check-fail-cases` shows each failing on its bad input). `make model` runs the Murphi models,
-outside CI. `make help` lists the stages. Every layout stage runs on one thread, so that a rebuild repeats its
-placement exactly; only the top's detailed routing runs on eight.
+placed slice. `make signoff` builds both levels to GDS, with an ECO stage on each routed database, runs the sign-off
+command on each in both IR workloads, then the project's own checks (`make checks`: flat timing, scan shift
+simulation, four-state simulation, clock and layout targets). `make equiv-top` proves the top's final netlist equal
+to its RTL. `make handoff` then writes the hand-off views and reads the top's abstract and Liberty back against its
+netlist. `make check-fail-cases` shows each of the project's checks failing on its bad input in `tests/cases`.
+`make model` runs the Murphi models, outside CI. `make help` lists the stages. Every layout stage runs on one
+thread, so that a rebuild repeats its placement exactly; only the top's detailed routing runs on eight.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
 OpenROAD and OpenSTA, Verilator, Icarus Verilog, Yosys, KLayout, ImageMagick for the pictures, the Debian package
-rumur for the models, and the four team tools named in `tools/README.rst`, which also says which tool runs each step. `build/` may be a link to
-a cache folder; everything under it is rebuilt from the committed files.
+rumur for the models, and the four team tools named in `tools/README.rst`, which also says which tool runs each
+step. `build/` may be a link to a cache folder; everything under it is rebuilt from the committed files.
