@@ -275,3 +275,13 @@ The changes made while closing both levels were read against the requirements in
      - The mux wrapper instantiates an ``INVx1`` and an ``OA22x2`` of the kit, so synthesis keeps them, and no
        layout script rebuilds the muxes.
      - equivalence of the top's final netlist with its RTL, slices as black boxes
+   * - 27
+     - The top delays each slice's ``clk`` pin until the slice's registers meet its own, with buffers below the
+       leaf that feeds the pin. The ring clock mux hangs on another leaf, so in the test modes the two slice pins
+       no longer arrive together: the slices with two such buffers took ``clk`` 24 ps after ``ring_clk`` at FF,
+       and scan hops from the ``ring_clk`` tree to the ``clk`` tree missed hold by 6.7 ps across the hierarchy.
+     - serious
+     - After that alignment the top puts buffers ahead of the ring clock mux's test input, which only the test
+       modes use, while the ``ring_clk`` pin's fast arrival stays at or before the ``clk`` pin's. Functional mode
+       is unchanged.
+     - flat timing of the hierarchy in shift and capture mode at SS and FF

@@ -108,8 +108,11 @@ The core mux of group g selects the group's delayed ``scan_clk`` when ``test_mod
 1, and ``ring_clk`` otherwise. A slice has only the clock ports ``clk`` and ``ring_clk`` and is clocked the same way
 in every mode, so its timing views hold in every mode. In the test modes one clock reaches both slice clock pins,
 and paths from the slice's ``clk`` tree to its ``ring_clk`` tree then have the hold margin of a single tree. The top
-therefore balances the two pins of each slice to within a few picoseconds, and the slice's layout balances its two
-trees as if both pins were driven alike. The slice logic does not use ``test_mode`` and ``scan_in``,
+therefore balances the two pins of each slice, and the slice's layout balances its two trees as if both pins were
+driven alike. The top's delay on a slice's ``clk`` pin, which aligns the slice's registers with its own in functional
+mode, sits below the branch to the ring mux, so the top also delays the ring mux's test input by whole buffers, as
+long as the ``ring_clk`` pin still arrives at or before the ``clk`` pin at the fast corner. The slice's hops from its
+``clk`` tree to its ``ring_clk`` tree have the smaller hold margin, so the ``ring_clk`` pin is never the later one. The slice logic does not use ``test_mode`` and ``scan_in``,
 because scan is inserted after synthesis and the slice has no synchronizer for test mode to bypass. ``test_mode``
 and ``scan_en`` must change only while the clocks are stopped. In capture mode the ring logic runs on ``clk``, so it
 is kept to one or two logic levels between registers. Events and results are processed normally in capture mode

@@ -164,7 +164,9 @@ proc top_core_clock_root { sinks } {
 # Each slice's own tree takes its insertion delay after its clk pin, so the top delivers clk to
 # that pin early by as much. Buffers go in at the output of the slice's clock mux until the mean
 # arrival at its registers, from the Liberty's clock tree paths, is within half a buffer of the
-# top's own registers. The mux output feeds the ring clock mux too, so both slice clocks move.
+# top's own registers. After the tree, the slice's clk pin and the ring clock mux hang on leaf
+# buffers of their own below the mux output, so the buffers delay clk alone; balance_ring_clocks
+# then aligns the ring_clk pin in the test modes.
 proc align_slice_clocks { lib_path } {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -328,6 +330,100 @@ proc balance_clock_gates { } {
   }
   estimate_parasitics -placement
   puts "clock gates moved: $moved"
+  foreach port {test_mode scan_en ring_clk scan_clk} {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
+# In the test modes the ring clock mux passes the slice's core clock, so both of the slice's clock
+# pins take one clock, and the scan hops and capture paths between the slice's clk and ring_clk
+# trees have the hold margin that the slice's own layout left them with its two pins driven alike.
+# align_slice_clocks delays the clk pin alone, which left the clk pin up to 24 ps (FF) after the
+# ring_clk pin and broke hold from the ring_clk tree to the clk tree in the flat timing check, by
+# 6.7 ps. The hops the other way, from the clk tree to the ring_clk tree, are the tighter ones
+# inside the slice (7.9 ps against 12.6 ps on a slice whose clk pin came 7 ps after its ring_clk
+# pin at FF), so the ring_clk pin must not come after the clk pin. Buffers go in ahead of the ring
+# clock mux's test input, which only the test modes use, as long as the ring_clk pin's early
+# arrival, which is the fast corner's, stays at or before the clk pin's in capture mode.
+proc top_clock_mux_of { net } {
+  set driver [$net getFirstOutput]
+  while { $driver ne "NULL" && [top_clock_is_repeater [$driver getInst]] } {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+  }
+  return $driver
+}
+
+# gap of the clk pin after the ring_clk pin, early and late
+proc slice_pin_gaps { inst } {
+  estimate_parasitics -placement
+  set clock [get_pins $inst/clk]
+  set ring [get_pins $inst/ring_clk]
+  return [list \
+    [expr { [get_property $clock arrival_min_rise] - [get_property $ring arrival_min_rise] }] \
+    [expr { [get_property $clock arrival_max_rise] - [get_property $ring arrival_max_rise] }]]
+}
+
+proc balance_ring_clocks { } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  foreach port {test_mode scan_en ring_clk scan_clk} value {1 0 0 0} {
+    set_case_analysis $value [get_ports $port]
+  }
+  set slices {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "qpc_slice" } {
+      lappend slices [$inst getName]
+    }
+  }
+  foreach inst [lsort $slices] {
+    set slice [$block findInst $inst]
+    set core_root [[top_clock_root [[$slice findITerm clk] getNet]] getName]
+    set mux [top_clock_mux_of [[$slice findITerm ring_clk] getNet]]
+    if { $mux eq "NULL" } {
+      error "$inst: no ring clock mux drives its ring_clk pin"
+    }
+    set test_input ""
+    foreach iterm [[$mux getInst] getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" \
+          && [[top_clock_root [$iterm getNet]] getName] eq $core_root } {
+        set test_input $iterm
+      }
+    }
+    if { $test_input eq "" } {
+      error "$inst: the ring clock mux [[$mux getInst] getName] takes no input from the core clock"
+    }
+    lassign [[$mux getInst] getLocation] x y
+    set gaps [slice_pin_gaps $inst]
+    puts [format "%s: clk pin after ring_clk by %.1f ps early and %.1f ps late" $inst {*}$gaps]
+    set count 0
+    while { [lindex $gaps 0] > 0 && $count < 4 } {
+      set net [$test_input getNet]
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "${inst}_ring_clock_delay_$count"]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set delayed [odb::dbNet_create $block "${inst}_ring_clock_delayed_$count"]
+      $delayed setSigType CLOCK
+      $test_input disconnect
+      $test_input connect $delayed
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed
+      set next [slice_pin_gaps $inst]
+      if { [lindex $next 0] < 0 } {
+        $test_input disconnect
+        $test_input connect $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $delayed
+        puts [format "%s: one more buffer would leave %.1f ps early and %.1f ps late" $inst {*}$next]
+        break
+      }
+      set gaps $next
+      incr count
+      puts [format "%s: %d buffers leave %.1f ps early and %.1f ps late" $inst $count {*}$gaps]
+    }
+    puts "$inst ring clock test input delayed by $count buffers"
+  }
+  estimate_parasitics -placement
   foreach port {test_mode scan_en ring_clk scan_clk} {
     unset_case_analysis [get_ports $port]
   }

@@ -6,6 +6,7 @@ set_wire_rc -clock -layer M5
 attach_buffer_clocks
 balance_clock_gates
 align_slice_clocks $::env(SLICE_SLOW_LIB)
+balance_ring_clocks
 global_connect
 detailed_placement
 
