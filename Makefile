@@ -21,11 +21,16 @@ help:
 	@echo "route-slice                   global and detailed routes, filler cells (build/qpc_slice/route)"
 	@echo "gds-slice                     final DEF, netlist and GDS (build/qpc_slice/final)"
 	@echo "views-slice                   LEF and slow and fast Liberty of the routed slice (build/qpc_slice/views)"
+	@echo "cts-top grt-top route-top     clock tree, global and detailed routes of the top (build/qpc_top/cts, route)"
+	@echo "gds-top                       final DEF, netlist and GDS of the top, slices merged (build/qpc_top/final)"
 	@echo "abstract-slice                the placed slice's LEF for the top"
-	@echo "equiv-slice                 the slice's placed netlist against its RTL"
+	@echo "equiv-slice                   the slice's placed netlist against its RTL"
+	@echo "equiv-top                     the top's final netlist against its RTL, slices as black boxes"
 	@echo "early-slice early-top         early sign-off of constraints and taps"
 	@echo "handoff                       views of both levels for integration (build/handoff), after signoff"
 	@echo "signoff                       every level to GDS, sign-off of each (both IR workloads) and the project's own checks"
+	@echo "checks                        the project's own checks of the routed hierarchy (build/checks)"
+	@echo "check-fail-cases              each own check run once on a bad input, which it must fail"
 	@echo "ci                            the checks of every landing"
 
 # synthesis
