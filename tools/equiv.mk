@@ -7,7 +7,7 @@ TOP_EQCHECK_LIBS := $(subst $(empty) $(empty),$(comma) ,$(strip $(foreach lib,$(
 .PHONY: equiv-top
 equiv-top: $(TOP_EQCHECK_DIR)/result.txt
 
-$(TOP_EQCHECK_DIR)/result.txt: build/qpc_top/final/qpc_top.gds build/qpc_top/synth/inputs.sha256 tools/eqcheck.yaml tools/equiv.mk
+$(TOP_EQCHECK_DIR)/result.txt: build/qpc_top/final/qpc_top.gds build/qpc_top/synth/inputs.sha256 $(call script_stamp,tools/eqcheck.yaml tools/equiv.mk)
 	rm -rf $(TOP_EQCHECK_DIR) && mkdir -p $(TOP_EQCHECK_DIR)/in
 	$(GATESYN) ref --top qpc_top $(addprefix --lib ,$(SLOW_LIBS) $(LIB_DIR)/fakeregfile_64x64.lib) --blackbox qpc_slice \
 	  --remove-port scan_out -o $(TOP_EQCHECK_DIR)/in/ref.v $(qpc_top_rtl) > $(TOP_EQCHECK_DIR)/ref.log 2>&1

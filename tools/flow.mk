@@ -21,6 +21,12 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 # a stamp is rewritten only when the sums of its inputs change, so stages follow content and not dates
 sums = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# the stamp of a script or view script, rewritten only when its content changes, so that a stage that runs
+# it is redone when the script changes and not when its date does, as in a new checkout over an old build
+script_stamp = $(addprefix build/stamps/,$(addsuffix .sha256,$(1)))
+build/stamps/%.sha256: FORCE
+	$(call sums,$*)
+
 # the flow SDC with the files that it sources written inline, since the flow copies it away from constraints/
 inline_sdc = awk 'function inline(name,  line, file) { while ((getline line < name) > 0) { if (line ~ /^source \[file join \[file dirname \[info script\]\] /) { file = line; sub(/.*\]\] /, "", file); sub(/\]$$/, "", file); inline("constraints/" file) } else print line } close(name) } BEGIN { inline(ARGV[1]) }' $(1)
 
@@ -47,7 +53,7 @@ eco_clean = rm -rf $(foreach dir,results logs reports objects,build/$(1)/$(dir)/
 # scripts that run after the layout, left out of its stamps: the ECO, the views and the GDS check
 layout_excluded := flow/common/eco.tcl flow/common/merge_gds.py flow/common/resolve_sdc.tcl flow/common/abstract_supply.py flow/%/views.tcl flow/%/views.sdc
 
-# the top places the slice's abstract
+# the top's floorplan waits for the placed slice's abstract; flow_top.mk adds the routed slice's views, which the top reads
 qpc_top_views := build/qpc_slice/abstract/qpc_slice.lef
 
 define level_rules
@@ -84,7 +90,7 @@ build/$(1)/place/$(1).gp.def: build/$(1)/floorplan/$(1).def
 	ODB=$$(call orfs_results,$(1))/3_3_place_gp.odb DEF=$$@ NETLIST=build/$(1)/place/$(1).gp.v \
 	  $(LAYPNR) -exit -no_splash tools/export.tcl > build/$(1)/place/export_gp.log 2>&1
 
-build/$(1)/place/checks.txt: build/$(1)/place/$(1).def .ci/check_placed.tcl
+build/$(1)/place/checks.txt: build/$(1)/place/$(1).def $$(call script_stamp,.ci/check_placed.tcl)
 	ODB=$$(call orfs_results,$(1))/3_place.odb SDC=build/$(1)/synth/$(1).sdc WORK=build/$(1)/place \
 	  LOGS=build/$(1)/logs/asap7/$(1)/base LIBS="$(SLOW_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib" \
 	  $(LAYPNR) -exit -no_splash .ci/check_placed.tcl > build/$(1)/place/checks.log 2>&1; status=$$$$?; \
@@ -97,7 +103,7 @@ build/$(1)/place/$(1).def: build/$(1)/place/$(1).gp.def
 	  $(LAYPNR) -exit -no_splash tools/export.tcl > build/$(1)/place/export.log 2>&1
 
 # abstract of the placed level, which the level above reads
-build/$(1)/abstract/$(1).lef: build/$(1)/place/$(1).def tools/abstract.tcl
+build/$(1)/abstract/$(1).lef: build/$(1)/place/$(1).def $$(call script_stamp,tools/abstract.tcl)
 	@mkdir -p $$(@D)
 	ODB=$$(call orfs_results,$(1))/3_place.odb LEF=$$@ $(LAYPNR) -exit -no_splash tools/abstract.tcl > build/$(1)/abstract/abstract.log 2>&1
 endef
@@ -111,7 +117,7 @@ empty :=
 comma := ,
 EQCHECK_LIBS := $(subst $(empty) $(empty),$(comma) ,$(strip $(foreach lib,$(SLOW_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib,'$(lib)')))
 
-$(EQCHECK_DIR)/result.txt: build/qpc_slice/place/qpc_slice.def build/qpc_slice/synth/inputs.sha256 tools/eqcheck.yaml
+$(EQCHECK_DIR)/result.txt: build/qpc_slice/place/qpc_slice.def build/qpc_slice/synth/inputs.sha256 $(call script_stamp,tools/eqcheck.yaml)
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	$(GATESYN) ref --top qpc_slice $(addprefix --lib ,$(SLOW_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib) \
 	  --remove-port scan_out -o $(EQCHECK_DIR)/in/ref.v $(qpc_slice_rtl) > $(EQCHECK_DIR)/ref.log 2>&1
@@ -150,7 +156,7 @@ $(slice_results)/6_final.odb: build/qpc_slice/route/qpc_slice.def
 	$(slice_orfs) do-finish > build/qpc_slice/final/finish.log 2>&1 || { tail -30 build/qpc_slice/final/finish.log; exit 1; }
 
 slice_eco_results := $(call eco_results,qpc_slice)
-$(slice_eco_results)/6_final.odb: $(slice_results)/6_final.odb flow/common/eco.tcl
+$(slice_eco_results)/6_final.odb: $(slice_results)/6_final.odb $(call script_stamp,flow/common/eco.tcl)
 	$(call eco_clean,qpc_slice)
 	$(slice_orfs) $(call eco_args,qpc_slice) RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run \
 	  > build/qpc_slice/final/eco.log 2>&1 || { tail -30 build/qpc_slice/final/eco.log; exit 1; }
@@ -170,11 +176,11 @@ build/qpc_slice/final/qpc_slice.def: build/qpc_slice/final/qpc_slice.gds
 slice_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(LIB_DIR)/fakeregfile_128x64.lib
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 
-build/qpc_slice/views/qpc_slice.lef: build/qpc_slice/final/qpc_slice.gds tools/abstract.tcl
+build/qpc_slice/views/qpc_slice.lef: build/qpc_slice/final/qpc_slice.gds $(call script_stamp,tools/abstract.tcl)
 	@mkdir -p $(@D)
 	ODB=$(slice_eco_results)/6_final.odb LEF=$@ $(LAYPNR) -exit -no_splash tools/abstract.tcl > build/qpc_slice/views/lef.log 2>&1
 
-build/qpc_slice/views/qpc_slice_%.lib: build/qpc_slice/final/qpc_slice.gds flow/qpc_slice/views.tcl flow/qpc_slice/views.sdc
+build/qpc_slice/views/qpc_slice_%.lib: build/qpc_slice/final/qpc_slice.gds $(call script_stamp,flow/qpc_slice/views.tcl flow/qpc_slice/views.sdc)
 	@mkdir -p $(@D)
 	TIMING_VIEWS=1 ODB=$(slice_eco_results)/6_final.odb CORNER=$* LIBS="$(call slice_corner_libs,$*)" \
 	  SDC=flow/qpc_slice/views.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules LIB=$@ \

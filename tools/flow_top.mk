@@ -41,7 +41,7 @@ $(top_results)/6_final.odb: build/qpc_top/route/qpc_top.def
 	$(top_orfs) do-finish > build/qpc_top/final/finish.log 2>&1 || { tail -30 build/qpc_top/final/finish.log; exit 1; }
 
 top_eco_results := $(call eco_results,qpc_top)
-$(top_eco_results)/6_final.odb: $(top_results)/6_final.odb flow/common/eco.tcl
+$(top_eco_results)/6_final.odb: $(top_results)/6_final.odb $(call script_stamp,flow/common/eco.tcl)
 	$(call eco_clean,qpc_top)
 	$(top_orfs) $(call eco_args,qpc_top) RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run \
 	  > build/qpc_top/final/eco.log 2>&1 || { tail -30 build/qpc_top/final/eco.log; exit 1; }
@@ -60,7 +60,7 @@ build/qpc_top/final/qpc_top.def: build/qpc_top/final/qpc_top.gds
 
 # The top's sign-off judges clock slew at the typical corner, which the slice's views leave out,
 # so a typical view is written here the way the slice writes its own.
-build/qpc_top/slice_views/qpc_slice_typical.lib: build/qpc_slice/final/qpc_slice.gds flow/qpc_slice/views.tcl flow/qpc_slice/views.sdc
+build/qpc_top/slice_views/qpc_slice_typical.lib: build/qpc_slice/final/qpc_slice.gds $(call script_stamp,flow/qpc_slice/views.tcl flow/qpc_slice/views.sdc)
 	@mkdir -p $(@D)
 	TIMING_VIEWS=1 ODB=$(slice_eco_results)/6_final.odb CORNER=typical LIBS="$(subst _SS_,_TT_,$(SLOW_LIBS)) $(LIB_DIR)/fakeregfile_128x64.lib" \
 	  SDC=flow/qpc_slice/views.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules LIB=$@ \
@@ -78,7 +78,7 @@ top_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(LIB_DIR)
 .PHONY: clocks-top
 clocks-top: build/qpc_top/final/clock_arrivals_slow.txt build/qpc_top/final/clock_arrivals_fast.txt
 
-build/qpc_top/final/clock_arrivals_%.txt: build/qpc_top/final/qpc_top.gds flow/qpc_top/clock_report.tcl
+build/qpc_top/final/clock_arrivals_%.txt: build/qpc_top/final/qpc_top.gds $(call script_stamp,flow/qpc_top/clock_report.tcl)
 	ODB=$(top_eco_results)/6_final.odb LIBS="$(call top_corner_libs,$*)" SLICE_LIB=build/qpc_slice/views/qpc_slice_$*.lib \
 	  SDC=build/qpc_top/synth/qpc_top.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules REPORT=$@ \
 	  $(LAYPNR) -exit -no_splash flow/qpc_top/clock_report.tcl > build/qpc_top/final/clocks_$*.log 2>&1 || { tail -20 build/qpc_top/final/clocks_$*.log; exit 1; }
