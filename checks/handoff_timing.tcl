@@ -93,14 +93,34 @@ foreach clock [all_clocks] {
   puts $report [join [list clock $name [mean_clock_arrival $name] {*}$arrivals] \t]
 }
 puts $report [join [list worst [worst_slack -max] [worst_slack -min]] \t]
+
+# A port's slack is that of its worst path with a clock at both ends, one path per path group, as
+# sign-off gives the port budgets. A path from an unclocked input, such as a reset under a maximum
+# delay, is left out: the core reset reaches evt_ready and res_valid through gates, and its path
+# can lie below the clocked one by a picosecond or two.
+proc clocked_port_path {port direction delay} {
+  set worst ""
+  foreach path [find_timing_paths -[expr {$direction eq "input" ? "from" : "to"}] $port -path_delay $delay] {
+    if {[get_property $path startpoint_clock] in {"" NULL} || [get_property $path endpoint_clock] in {"" NULL}} {
+      continue
+    }
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
 foreach port $ports {
   set direction [get_property $port direction]
   set clocks {}
+  set slacks {}
   foreach delay {max min} {
-    set path [lindex [find_timing_paths -[expr {$direction eq "input" ? "from" : "to"}] $port -path_delay $delay] 0]
+    set path [clocked_port_path $port $direction $delay]
     set clock [expr {$path eq "" ? "" : [get_property $path [expr {$direction eq "input" ? "startpoint_clock" : "endpoint_clock"}]]}]
     lappend clocks [expr {$clock in {"" NULL} ? "-" : [get_name $clock]}]
+    lappend slacks [expr {$path eq "" ? "INF" : [get_property $path slack]}]
   }
-  puts $report [join [list port [get_full_name $port] $direction {*}$clocks [get_property $port slack_max] [get_property $port slack_min]] \t]
+  puts $report [join [list port [get_full_name $port] $direction {*}$clocks {*}$slacks] \t]
 }
 close $report
