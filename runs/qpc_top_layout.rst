@@ -63,10 +63,56 @@ ends were each 50 short before repair, from the 5% derates on a 430 ps tree agai
 
 The muxes are now an ``INVx1`` and an ``OA22x2`` of the kit inside their wrapper (``rtl/common/qpc_clock_mux.sv``),
 so synthesis keeps them as written and the floorplan script no longer edits logic. Timing repair resized each
-``OA22x2`` to SLVT, as it had the rebuilt cells. On the release run's layout the top has 3,740 hold cells (8.1%),
-setup +117.1 ps and hold +5.2 ps in sign-off, after the ECO stage (``runs/eco.rst``). The clock tree built on it
-spreads ``clk`` over the five groups by 71.4 ps at SS, against 50.2 ps before, and the flat timing check misses
-hold in the test modes on scan hops inside two slices (``runs/own_checks.rst``).
+``OA22x2`` to SLVT, as it had the rebuilt cells. On the layout of the release run of commit feadf75 the top had 3,740
+hold cells (8.1%), setup +117.1 ps and hold +5.2 ps in sign-off, after the ECO stage (``runs/eco.rst``). The clock
+tree built on it spread ``clk`` over the five groups by 71.4 ps at SS, against 50.2 ps before, and the flat timing
+check missed hold in the test modes on scan hops inside two slices (``runs/own_checks.rst``).
+
+The cause lay in the alignment of the slice clocks. Its buffers go in on the net that feeds the slice's ``clk``
+pin, and after the tree that net is a leaf of its own below the core mux, beside the leaf that feeds the ring mux.
+The slices with two buffers (``u_slice2`` and ``u_slice3``) therefore took ``clk`` 24 ps after ``ring_clk`` at FF in
+the test modes, against 7 ps at the slices with one. A first repair put buffers ahead of the ring mux's test input
+until the two pins met, judged by the late arrival over both corners. It put one buffer on each slice with one
+alignment buffer and two on the others, which turned the pins round (``ring_clk`` 6 to 9 ps after ``clk`` at the
+fast corner) and moved the miss to the hops from the ``clk`` tree to the ``ring_clk`` tree: -9.3 ps at FF, flat,
+on the routed layout. A second aimed at the gap between the two trees' mean insertion delays from the slice's
+views, each corner's miss counted in that corner's buffer delays. It chose no buffer on the first two slices and
+two on the others, which again left ``ring_clk`` 6 ps after ``clk`` at the fast corner there, the arrangement
+that had failed in the first; that layout was routed but not timed flat. The flat hops showed the ``clk`` to ``ring_clk`` direction as the tighter one even with the
+``clk`` pin 7 ps the later (7.9 ps against 12.6 ps on ``u_slice0`` at FF), so the repair now adds a buffer only
+while the ``ring_clk`` pin's fast arrival stays at or before the ``clk`` pin's (``balance_ring_clocks`` in
+``flow/qpc_top/clock_tree.tcl``).
+Capture mode, flow estimate after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - alignment buffers on ``clk``
+     - ``clk`` after ``ring_clk``, fast / slow, before
+     - buffers ahead of the ring mux
+     - after
+   * - ``u_slice0``, ``u_slice1``
+     - 1
+     - 6.7 / 17.3 ps
+     - 0
+     - unchanged
+   * - ``u_slice2``
+     - 2
+     - 24.2 / 55.7 ps
+     - 1
+     - 9.1 / 23.2 ps
+   * - ``u_slice3``
+     - 2
+     - 24.0 / 54.6 ps
+     - 1
+     - 8.5 / 21.0 ps
+
+On that layout, with the flow's own extraction of the top, the worst hop between a slice's two trees read +7.4 ps at
+FF in shift and capture mode (``u_slice1``, ``clk`` to ``ring_clk``) and +25.9 ps at SS, against -6.7 and -3.7
+before; the flat check's figures on the release run are in ``runs/own_checks.rst``. Functional mode does not pass
+the new buffers. In run ``release-1.0`` the top has 3,724 hold cells (8.1%), setup +126.6 ps and hold +4.3 ps in
+sign-off, and ``clk`` spreads over the five groups by 71.4 ps at SS, as before.
 
 Routing
 -------
