@@ -367,8 +367,9 @@ shift run. The register files are counted with at least the specification's 2.0 
 Figures
 -------
 
-The figures below come from run ``release-1.0`` (``runs/runs.csv``): ``make signoff`` of a clean checkout, with the
-project's own checks, and ``make handoff`` after it.
+The figures below come from run ``release-1.0`` (``runs/runs.csv``): ``make signoff`` of commit 305401c in a clean
+checkout, with the project's own checks, and ``make handoff`` after it in the same checkout, whose read-back passed
+with the check of commit 1858feb.
 
 .. list-table::
    :header-rows: 1
@@ -378,29 +379,28 @@ project's own checks, and ``make handoff`` after it.
      - ``qpc_top``
    * - setup slack at SS, worst mode
      - +9.1 ps
-     - +117.1 ps
+     - +126.6 ps
    * - hold slack at FF, worst mode
      - +6.9 ps
-     - +5.2 ps
+     - +4.3 ps
    * - flat hierarchy, register to register
      -
-     - setup +132.0 ps at SS; hold +5.2 ps at FF in functional mode, -3.7 ps at SS and -6.7 ps at FF in shift and
-       capture mode (open)
+     - setup +120.3 ps at SS, hold +4.3 ps at FF, in every mode
    * - ``clk`` insertion delay, mean at the registers
      -
-     - 433.1 ps SS, 230.8 ps FF
+     - 434.6 ps SS, 231.5 ps FF
    * - ``ring_clk`` insertion delay, mean at the registers
      -
-     - 504.1 ps SS, 258.8 ps FF
+     - 503.1 ps SS, 258.2 ps FF
    * - port skew, port registers against the mean arrival
      - 35.0 ps
-     - 8.2 ps
+     - 9.5 ps
    * - functional skew over the hierarchy at SS
      -
-     - 71.4 ps on ``clk``, 13.7 ps on ``ring_clk``
+     - 71.4 ps on ``clk``, 11.5 ps on ``ring_clk``
    * - shift stagger, closest pair of groups
      -
-     - 917.7 ps at SS, 442.5 ps at FF
+     - 914.4 ps at SS, 441.3 ps at FF
    * - largest shift offset from group 0
      -
      - 3,961 ps at SS, 1,952 ps at FF
@@ -409,13 +409,13 @@ project's own checks, and ``make handoff`` after it.
      - 128.8 mW and 19.0 mW, slices at 23.6 and 3.3 mW
    * - static IR drop, functional, ``VDD`` and ``VSS`` (estimate)
      - 0.30% and 0.26%
-     - 0.78% and 0.90%
+     - 0.78% and 0.84%
    * - static IR drop, shift, ``VDD`` and ``VSS`` (estimate)
      - 0.04% and 0.03%
-     - 0.15% and 0.17%
+     - 0.15% and 0.15%
    * - hand-off read-back, view against flat, all 1,498 ports
      -
-     - within 9.3 ps at SS (setup), 4.6 ps at FF (hold)
+     - within 9.1 ps at SS (setup), 2.5 ps at FF (hold)
 
 The slack figures include paths through the register files, and the power and IR figures their power, so these
 rest on the typical-only register-file models and are estimates. The worst setup and hold paths of both levels do
@@ -435,7 +435,6 @@ after the following items are closed.
 * The top catches 25 of its 30 drawn mutants, one short of the sign-off bar of 85%, after three attempts at better
   tests. The survivors and the rules that keep a port-level test from each are listed among the open sign-off
   items. The slice passes its sign-off.
-* Flat timing of the hierarchy misses hold in shift and capture mode, by 6.7 ps at FF and 3.7 ps at SS, on scan
-  hops inside ``u_slice2`` and ``u_slice3`` from the ``ring_clk`` tree to the ``clk`` tree. Functional mode meets
-  hold flat.
+* The views come from the sign-off run of commit 305401c, and their read-back passed with the check of commit
+  1858feb, which changes nothing else. Sign-off and hand-off have yet to run together from one commit.
 * The register files are the kit's placeholders, without layout and with typical-only timing (see `Views`_).

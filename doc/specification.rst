@@ -36,7 +36,7 @@ Levels and instances
      - ``qpc_top``
      - one
      - 10,488
-     - 25,405
+     - 25,369
      - 4,893
      - 4 ``fakeregfile_64x64`` (2 event buffer, 2 result buffer)
 
@@ -47,7 +47,7 @@ clock trees, hold buffers (about 2,500 in a slice and 3,700 in the top) and repa
 about 5,200 cells and the top by about 14,900.
 
 The planned size of the block is therefore about 18,000 placed cells a slice and 25,000 in the top, 97,000 in all
-(4 x 17,910 + 25,405 = 97,045), with 44 macros. The requirement's estimate was 22,000 a slice and 14,000 in the top,
+(4 x 17,910 + 25,369 = 97,009), with 44 macros. The requirement's estimate was 22,000 a slice and 14,000 in the top,
 102,000 in all. The slices came out smaller, because both the flop count and the cells per flop are below the
 estimate, and the top larger, because placement nearly triples its synthesized netlist.
 

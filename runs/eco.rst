@@ -12,7 +12,8 @@ and the figures are reported once more. With nothing to repair the routed databa
 The hold repair is limited to ends that miss the margin. Padding every end that meets it narrowly put 461
 buffers into the slice for 3 ends below the margin.
 
-Runs eco-slice and eco-top, on the layouts with the clock muxes built in their wrapper (``build/LEVEL/final/eco.log``)::
+Run ``release-1.0`` (``runs/runs.csv``), on the layouts with the clock muxes built in their wrapper and each slice's
+``ring_clk`` pin balanced in the test modes (``build/LEVEL/final/eco.log``)::
 
     qpc_slice
     eco before: slow setup 132.1 ps (tns 0.0), hold 22.5 ps (tns 0.0)
@@ -22,10 +23,10 @@ Runs eco-slice and eco-top, on the layouts with the clock muxes built in their w
     eco after: fast setup 282.9 ps (tns 0.0), hold 8.1 ps (tns 0.0)
 
     qpc_top
-    eco before: slow setup 116.3 ps (tns 0.0), hold 17.7 ps (tns 0.0)
-    eco before: fast setup 333.8 ps (tns 0.0), hold 1.6 ps (tns 0.0)
+    eco before: slow setup 123.5 ps (tns 0.0), hold 17.1 ps (tns 0.0)
+    eco before: fast setup 333.4 ps (tns 0.0), hold 1.9 ps (tns 0.0)
     eco repair: 2 cells added, 0 resized, 0 moved, 0 removed, 4 nets with other pins (hold margin 5 ps)
-    eco after: fast setup 333.8 ps (tns 0.0), hold 6.0 ps (tns 0.0)
+    eco after: fast setup 333.4 ps (tns 0.0), hold 5.6 ps (tns 0.0)
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +44,8 @@ Runs eco-slice and eco-top, on the layouts with the clock muxes built in their w
      - 6
      - 0
    * - ``qpc_top``
-     - 1.6 ps
-     - 6.0 ps
+     - 1.9 ps
+     - 5.6 ps
      - 2
      - 4
      - 0
@@ -56,7 +57,8 @@ sign-off, which judges clock slew at the typical corner, passes them (worst 35.7
 
 A trial with 195 ps more setup uncertainty made the slice miss setup by 62.9 ps: the stage resized 196 cells and
 added 3 buffers, reached -1.2 ps, and routed 455 nets again with no violation. A trial with nothing to repair kept
-the database byte for byte. Two runs on one thread gave the same database and parasitics.
+the database byte for byte. Two runs on one thread gave the same database and parasitics, and the release run's
+clean checkout gave both levels' figures above exactly as the layout runs before it.
 
 The stage does not repeat the top's own hold scheme for its input ports (delay cells beside the port registers):
 its hold repair uses the buffers that the level's cell list allows.

@@ -49,20 +49,20 @@ updates through a short adder chain::
 
     Startpoint: res_ready (input port clocked by clk)
     Endpoint: u_result_buffer.stored[6]$_DFF_P_
-                                  0.4700    0.9354 ^ input external delay
-         1    8.7258    0.0440    0.0207    0.9562 ^ res_ready (in)
-        13    9.2674    0.0512    0.0639    1.1117 v _6921_/Y (OR4x2_ASAP7_75t_SL)
-         1    0.5581    0.0406    0.0419    1.3909 v u_result_buffer._0420_/SN (FAx1_ASAP7_75t_SL)
-                        0.0112    0.0000    1.4177 v u_result_buffer.stored[6]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)
-                                            1.4177   data arrival time
-                                 -0.0350    1.5471   clock uncertainty
-                                 -0.0114    1.5357   library setup time
-                                            0.1179   slack (MET)
+                                  0.4700    0.9379 ^ input external delay
+         1    7.4183    0.0385    0.0179    0.9558 ^ res_ready (in)
+        13    7.6005    0.0445    0.0653    1.0990 v _6921_/Y (OR4x2_ASAP7_75t_SL)
+         1    0.5645    0.0406    0.0420    1.3837 v u_result_buffer._0420_/SN (FAx1_ASAP7_75t_SL)
+                        0.0112    0.0000    1.4106 v u_result_buffer.stored[6]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)
+                                            1.4106   data arrival time
+                                 -0.0350    1.5486   clock uncertainty
+                                 -0.0113    1.5373   library setup time
+                                            0.1267   slack (MET)
 
 The interface description allows ``res_ready`` to steer the result buffer in the same cycle, so this path is the
-result port's budget at work. Capture mode times the same path at +117.1 ps, the top's worst setup in any mode.
+result port's budget at work. Capture mode times the same path at +126.6 ps, the top's worst setup in any mode.
 The worst register-to-register path across the hierarchy, read flat by the project's timing check with each
-slice's own extraction, has +132.0 ps at SS in functional mode (``runs/own_checks.rst``).
+slice's own extraction, has +120.3 ps at SS in functional mode (``runs/own_checks.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -74,5 +74,5 @@ slice's own extraction, has +132.0 ps at SS in functional mode (``runs/own_check
      - +9.1 ps, ``scan_in[3]`` to a ring flop's scan input
      - +139.4 ps, ``r1_source_select`` to ``f2_epsn`` (forwarding loop)
    * - ``qpc_top``
-     - +117.1 ps (capture mode), ``res_ready`` to the result buffer
-     - +117.9 ps, ``res_ready`` to the result buffer's count
+     - +126.6 ps (capture mode), ``res_ready`` to the result buffer
+     - +126.7 ps, ``res_ready`` to the result buffer's count

@@ -71,17 +71,17 @@ by that arrival before it is compared, and must then lie within 15 ps of the fla
      - 1498 of 1498
      - 1498 of 1498
    * - ``clk`` at the reference register, ps
-     - 465.4 late (mean of all registers 433.1)
-     - 214.5 early (mean 230.8)
+     - 467.9 late (mean of all registers 434.6)
+     - 214.6 early (mean 231.5)
    * - view less flat at the 750 inputs, ps
-     - -2.7 to +2.3
-     - -4.6 to +1.8
+     - -2.9 to +2.3
+     - -2.4 to +2.3
    * - view less flat at the 748 outputs, ps
-     - -9.3 to -2.5
+     - -9.1 to -2.4
      - +0.3 to +2.5
    * - worst slack of the flat reading, sign-off's
-     - 117.9 ps, 117.9 ps
-     - 5.2 ps, 5.2 ps (0.6 ps on the try run's layout, before the ECO stage)
+     - 126.7 ps, 126.7 ps
+     - 4.3 ps, 4.3 ps
    * - output ports of sign-off's report more than 1 ps from the flat reading
      - 0 of 748
      - 0 of 748
@@ -127,7 +127,7 @@ takes the slice's GDS from the top's, whose ``qpc_slice`` cells the GDS check fo
      - IR 0.04%
    * - ``make handoff``, the views and the read-back
      - 5 min 16 s
-     - 134 MB for the slice, 299 MB for the top, 10 PASS
+     - 134 MB for the slice, 299 MB for the top, 10 PASS (try run)
 
 The check fails on ``tests/cases/checks_handoff/qpc_top.lef``, an abstract of six pins on a die 5.4 um lower::
 
@@ -169,13 +169,29 @@ Not compared
 Release run
 -----------
 
-In run ``release-1.0`` (``runs/runs.csv``) ``make handoff`` ran after ``make signoff`` in the same clean checkout.
-Its first pass stopped at the read-back: the sessions read the handed-off constraints, which name each reference
-register by its instance pin, and the wrapper has no such pin (``STA-0130``). The read-back now reads the mode's own
-constraints file, and then passed with the figures in the table above, which equal the try run's apart from the
-hold slack that the ECO stage raised::
+In run ``release-1.0`` (``runs/runs.csv``) ``make handoff`` ran after ``make signoff`` of commit 305401c in the same
+clean checkout. It wrote every view (134 MB for the slice, 301 MB for the top) and stopped at the read-back on two
+outputs::
+
+    FAIL handoff SS setup: 748 output ports of sign-off, 2 apart by 1 ps or more in the flat reading, such as evt_ready (210.507553 against 212.1)
+
+Sign-off gives each output port the slack of its clocked path: ``evt_ready`` +212.1 ps and ``res_valid`` +263.2 ps at
+SS. The flat reading took each port's worst path of any kind, and for these two outputs that is the core reset's
+path from ``rst_n`` under its maximum delay, +210.5 and +261.7 ps. On the layouts before, the reset's path lay above
+the clocked one, and the figures agreed by chance. The read-back session now takes, for each port, the worst path
+with a clock at both ends (``checks/handoff_timing.tcl``, commit 1858feb, which changes nothing else). In the same
+checkout, updated to that commit, ``make handoff`` then passed with the figures in the table above::
 
     PASS handoff SS setup: 1498 ports of the view within 15 ps of the flat slack
-    PASS handoff SS setup: flat worst slack 117.9 ps, sign-off's 117.9 ps
+    PASS handoff SS setup: flat worst slack 126.7 ps, sign-off's 126.7 ps
+    PASS handoff SS setup: 748 output ports of sign-off, 0 apart by 1 ps or more in the flat reading
     PASS handoff FF hold: 1498 ports of the view within 15 ps of the flat slack
-    PASS handoff FF hold: flat worst slack 5.2 ps, sign-off's 5.2 ps
+    PASS handoff FF hold: flat worst slack 4.3 ps, sign-off's 4.3 ps
+    PASS handoff FF hold: 748 output ports of sign-off, 0 apart by 1 ps or more in the flat reading
+
+The outputs' view less flat now reaches -9.1 ps at SS, on ``evt_ready``, whose clocked path the view holds beside
+the reset's arc.
+
+In the release run of commit feadf75 the first pass of ``make handoff`` stopped at the read-back too: the sessions
+read the handed-off constraints, which name each reference register by its instance pin, and the wrapper has no
+such pin (``STA-0130``). The read-back has read the mode's own constraints file since commit 5e0b650.

@@ -2,9 +2,9 @@ Project checks on the routed levels
 ===================================
 
 ``make checks`` ran in run ``release-1.0`` (``runs/runs.csv``), the ``make signoff`` of a clean checkout, on the
-final netlists and parasitics of both levels: the layouts with the clock muxes built in their wrapper and the ECO
-stage on each routed database. Each check was first seen to fail on its bad input in ``tests/cases`` (``make
-check-fail-cases``). Flat timing fails hold in the test modes. The other checks pass.
+final netlists and parasitics of both levels: the layouts with the clock muxes built in their wrapper, each slice's
+``ring_clk`` pin balanced against its ``clk`` pin in the test modes, and the ECO stage on each routed database. Each
+check was first seen to fail on its bad input in ``tests/cases`` (``make check-fail-cases``). Every check passes.
 
 Flat timing
 -----------
@@ -21,23 +21,38 @@ path, and every mode is timed at SS and FF, one corner a session. Register-to-re
      - hold SS
      - hold FF
    * - func
-     - +132.0
-     - +329.6
-     - +16.6
-     - +5.2
+     - +120.3
+     - +325.5
+     - +17.9
+     - +4.3
    * - shift
-     - +4,849.2
-     - +4,909.7
-     - **-3.7**
-     - **-6.7**
+     - +4,847.1
+     - +4,908.7
+     - +17.9
+     - +4.3
    * - capture
-     - +132.0
-     - +329.6
-     - **-3.7**
-     - **-6.7**
+     - +120.3
+     - +325.5
+     - +17.9
+     - +4.3
 
-The misses in shift and capture mode are scan hops inside ``u_slice2`` and ``u_slice3`` from a ring node flop on
-the slice's ``ring_clk`` tree to one on its ``clk`` tree. In the test modes both slice pins take one group clock::
+The worst hold in every mode is a top path from the payload bus's first stage into the dispatch register of a slice
+(``u_bus_stage1.out_data[404]`` to ``u_dispatch.g_slice[2].data[6]``), which the top's sign-off reports at the same
++4.3 ps. The worst hop between a slice's two clock trees in shift mode at FF is +7.8 ps, from the ``clk`` tree to the
+``ring_clk`` tree in ``u_slice0``::
+
+    Startpoint: u_slice0/u_ring_node.snapshot[18]$_SDFFE_PP0P_
+    Endpoint: u_slice0/u_ring_node.shadows[97]$_DFFE_PP_
+                          726.1  726.1   clock network delay (propagated)
+                                 785.5   data arrival time
+                          864.0  864.0   clock network delay (propagated)
+                         -102.9  769.2   clock reconvergence pessimism
+                            8.6  777.8   library hold time
+                                   7.8   slack (MET)
+
+On the layouts of the previous release run (commit feadf75), shift and capture missed hold by 6.7 ps at FF and 3.7
+ps at SS, on scan hops inside ``u_slice2`` and ``u_slice3`` from a ring node flop on the slice's ``ring_clk`` tree
+to one on its ``clk`` tree::
 
     Startpoint: u_slice2/u_ring_node.segment[0]$_DFFE_PP_
     Endpoint: u_slice2/u_ring_node.snapshot[24]$_SDFFE_PP0P_
@@ -46,15 +61,13 @@ the slice's ``ring_clk`` tree to one on its ``clk`` tree. In the test modes both
                             7.9 1668.8   library hold time
                                   -6.7   slack (VIOLATED)
 
-At FF the capturing flop's clock arrives 35.8 ps after the launching flop's, after pessimism removal, against 37.0
-ps of data delay and a 7.9 ps hold time. Twenty hops miss at FF and eight at SS, in these two slices alone. The
-functional check of the clocks shows the same shift between the groups: ``clk`` reaches the five groups from 390.9
-to 462.3 ps at SS, against 50.2 ps of spread on the layouts before the clock muxes moved into their wrapper. Each
-level's own sign-off meets hold, with the slice's two clock pins driven alike. The miss stays
-open: the fix is a top-level ECO that balances each slice's two clock pins in the test modes, and both levels'
-sign-off and these checks must then run again.
+In the test modes both slice pins take one group clock. The top's alignment of the slice clocks had put two buffers
+on the ``clk`` pins of those two slices and none on the ring mux's input, so ``clk`` came 24 ps after ``ring_clk`` at
+FF. The top now delays the ring mux's test input by one buffer on those slices, and none on the other two, where the
+pins stood 7 ps apart (``runs/qpc_top_layout.rst``). Functional mode does not pass those buffers, and its flat figures
+moved only with the rebuilt tree (setup +132.0 to +120.3 ps at SS, hold +5.2 to +4.3 ps at FF).
 
-On the earlier layouts the same check gave, in ps:
+On the layouts before the clock muxes moved into their wrapper the same check gave, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -88,9 +101,9 @@ back by that much in the slice's flow, the worst hold on the flat hierarchy is +
 the slice's own figure of +6.8 ps.
 
 The shift-mode exception between groups cuts hold on all 540 slice input pins between shift groups, and setup
-between them is kept (+10,130.1 ps at FF). In capture mode ``ring_in`` and ``ring_op`` are idle by case analysis and
-``ring_out`` has its setup cut and its hold kept (+193.2 ps at FF); the ring between nodes runs on ``clk`` with
-+107.5 ps hold at FF. These confirm review findings 7 and 8 on the flat hierarchy.
+between them is kept (+10,140.5 ps at FF). In capture mode ``ring_in`` and ``ring_op`` are idle by case analysis and
+``ring_out`` has its setup cut and its hold kept (+196.8 ps at FF); the ring between nodes runs on ``clk`` with
++106.9 ps hold at FF. These confirm review findings 7 and 8 on the flat hierarchy.
 
 A first version of the check took every path, ports included, and failed shift hold by 1,676 ps at SS. The port
 budgets count from the mean clock arrival, which a flat reading in shift mode takes over the staggered slice groups
@@ -114,15 +127,15 @@ Clocks and layout targets
    * - target
      - figure
    * - shift stagger, closest pair of groups
-     - 917.7 ps at SS, 442.5 ps at FF (at least 400)
+     - 914.4 ps at SS, 441.3 ps at FF (at least 400)
    * - largest shift offset
-     - 3,961.0 ps at SS, 1,952.3 ps at FF (under 5,000)
+     - 3,961.8 ps at SS, 1,952.3 ps at FF (under 5,000)
    * - functional skew over the hierarchy
-     - 71.4 ps on ``clk`` (21,359 flops) and 13.7 ps on ``ring_clk`` (1,590 flops) at SS; 33.2 and 6.9 ps at FF
+     - 71.4 ps on ``clk`` (21,359 flops) and 11.5 ps on ``ring_clk`` (1,590 flops) at SS; 33.2 and 7.6 ps at FF
    * - SLVT share
-     - slice 2.1% of 17,910 cells, top 5.3% of 25,405, hierarchy 2.9% of 97,045
+     - slice 2.1% of 17,910 cells, top 5.4% of 25,369, hierarchy 3.0% of 97,009
    * - hold buffers
-     - slice 6.8% (2,538 buffers), top 8.1% (3,740), hierarchy 7.1% of cell area
+     - slice 6.8% (2,538 buffers), top 8.1% (3,724), hierarchy 7.1% of cell area
    * - slice outline and starting utilization
      - 128.47 x 81.00 um (1.586), 53.1%
    * - top channels

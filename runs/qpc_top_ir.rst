@@ -116,5 +116,8 @@ from kit cells in their wrapper::
      - 0.90%
 
 With the slices at the specification's figures, the worst nodes move from the slices' middles to the middle of the
-top, beside the result buffer's register files, which still count at 6.2 mW each. The grid is unchanged. The figures
-of the whole sign-off run are in ``runs/signoff.csv`` and the README.
+top, beside the result buffer's register files, which still count at 6.2 mW each. The grid is unchanged.
+
+The whole sign-off run ``release-1.0``, on the final layout with each slice's ``ring_clk`` pin balanced in the test
+modes, read 0.78% on VDD and 0.84% on VSS at 128.8 mW, and 0.15% on both rails in shift at 19.0 mW. Its figures are
+in the README.

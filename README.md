@@ -11,35 +11,34 @@ and carries the receive parser's 576-bit payload bus from south to north. The bl
 <img src="runs/qpc_top_route.png" alt="routed top level: four slices around the spine" width="600">
 
 The design is **not signed off**. The slice's whole sign-off run ends **SIGNOFF PASS**. The top's ends SIGNOFF OPEN
-with its mutant score alone open (25 of 30 against a bar of 26, after three attempts at better tests), and the
-project's flat timing check misses hold across the hierarchy in shift and capture mode by up to 6.7 ps. Everything
-else passes. Both items are listed below and in `signoff/pending`. The figures below come from one `make signoff` of
-commit feadf75 from a clean checkout with an empty `build/`, followed by `make handoff` in the same checkout (run
-`release-1.0` in `runs/runs.csv`). Register-file paths, power and IR rest on the kit's typical-only register-file
-models and are estimates.
+with its mutant score alone open (25 of 30 against a bar of 26, after three attempts at better tests), listed below
+and in `signoff/pending`. Everything else passes, the project's own checks included. The figures below come from one
+`make signoff` of commit 305401c from a clean checkout with an empty `build/`, followed by `make handoff` in the same
+checkout (run `release-1.0` in `runs/runs.csv`; Release below says how the hand-off passed). Register-file paths,
+power and IR rest on the kit's typical-only register-file models and are estimates.
 
 Targets and results
 -------------------
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS (5% OCV, 35 ps) | 1.176 ns, all modes | slice +9.1 ps (scan input port; forwarding loop +139.4 ps), top +117.1 ps (`res_ready`) | sign-off slack, `runs/functional_paths.rst` | met |
-| hold at FF (8 ps) | all modes | slice +6.9 ps, top +5.2 ps | sign-off slack | met |
-| flat timing over the hierarchy | all modes, SS and FF | setup +132.0 ps at SS; hold +5.2 ps at FF in functional mode, **-3.7 ps at SS and -6.7 ps at FF in shift and capture** | `make checks` (flat timing) | **open** |
+| core clock, setup at SS (5% OCV, 35 ps) | 1.176 ns, all modes | slice +9.1 ps (scan input port; forwarding loop +139.4 ps), top +126.6 ps (`res_ready`) | sign-off slack, `runs/functional_paths.rst` | met |
+| hold at FF (8 ps) | all modes | slice +6.9 ps, top +4.3 ps | sign-off slack | met |
+| flat timing over the hierarchy | all modes, SS and FF | setup +120.3 ps at SS, hold +4.3 ps at FF, in every mode | `make checks` (flat timing) | met |
 | ring and scan clocks | 200 MHz, 100 MHz, asynchronous | timed in functional and shift modes | sign-off slack, constrained | met |
-| port budgets | events 530 ps, results 470, bus 590, ring 2.0 ns | port skew slice 35.0 ps, top 8.2 ps | sign-off sdc, clocks | met |
-| shift stagger | 400 ps between groups at SS and FF | 917.7 ps at SS, 442.5 ps at FF; largest offset 3.96 ns | `make checks` (clocks) | met |
-| functional skew | 100 ps over the hierarchy | 71.4 ps on `clk`, 13.7 ps on `ring_clk` (SS) | `make checks` (clocks) | met |
+| port budgets | events 530 ps, results 470, bus 590, ring 2.0 ns | port skew slice 35.0 ps, top 9.5 ps | sign-off sdc, clocks | met |
+| shift stagger | 400 ps between groups at SS and FF | 914.4 ps at SS, 441.3 ps at FF; largest offset 3.96 ns | `make checks` (clocks) | met |
+| functional skew | 100 ps over the hierarchy | 71.4 ps on `clk`, 11.5 ps on `ring_clk` (SS) | `make checks` (clocks) | met |
 | scan chains | 40, 8 a group, within 5% | 40; 564 to 604 flops, spread 0.18% | `make checks` (layout targets, scan shift) | met |
-| SLVT share | at most 32% of cells | slice 2.1%, top 5.3%, hierarchy 2.9% | `make checks` (layout targets) | met |
+| SLVT share | at most 32% of cells | slice 2.1%, top 5.4%, hierarchy 3.0% | `make checks` (layout targets) | met |
 | hold buffers | under 10% of cell area | slice 6.8%, top 8.1%, hierarchy 7.1% | `make checks` (layout targets) | met |
 | slice outline | about 1.6:1, 53% starting utilization, M1 to M6 | 128.5 x 81.0 um (1.59:1), 53.1% | `make checks` (layout targets) | met |
 | top channels | at most 12 um, M1 to M7, M8 and M9 power | 11.88 um | `make checks` (layout targets) | met |
-| static IR drop, functional peak (estimate) | slice 0.8%, top 1.6% | slice 0.30% VDD, 0.26% VSS; top 0.78% VDD, 0.90% VSS | sign-off ir | met |
-| static IR drop, shift (estimate) | slice 0.8%, top 1.6% | slice 0.04%, 0.03%; top 0.15%, 0.17% | sign-off ir, `-D ir=shift` | met |
+| static IR drop, functional peak (estimate) | slice 0.8%, top 1.6% | slice 0.30% VDD, 0.26% VSS; top 0.78% VDD, 0.84% VSS | sign-off ir | met |
+| static IR drop, shift (estimate) | slice 0.8%, top 1.6% | slice 0.04%, 0.03%; top 0.15%, 0.15% | sign-off ir, `-D ir=shift` | met |
 | throughput | 1.0 events per cycle | 1.000; 1.000 events and results per cycle on one queue pair | bench workload, stream | met |
 | latency | at most 14 cycles | 12 | bench latency | met |
-| placed cells | about 102,000 (slice about 22,000, top about 14,000) | 97,045: 4 x 17,910 in the slices and 25,405 in the top | `make checks` (layout targets) | below the estimate |
+| placed cells | about 102,000 (slice about 22,000, top about 14,000) | 97,009: 4 x 17,910 in the slices and 25,369 in the top | `make checks` (layout targets) | below the estimate |
 | DRC, LVS | no class beyond a stock block's | slice 0 and pass, top 0 and pass | sign-off drc, lvs | met |
 | equivalence | netlists equal to the RTL | slice and top pass in sign-off; the top's final netlist, slices as black boxes, equivalent | sign-off equiv, `make equiv-top` | met |
 | mutants | 85% of 30, 70% of 20 control | slice 86.7% and 85%, top 83.3% and 100% | sign-off mutants | **open** (top) |
@@ -55,26 +54,26 @@ Open items
   routed netlists checks the chains. One inverts the clock of an output-queue entry's gate, which then writes the
   same data half a cycle early, and the issue rule never lets an entry be written in the cycle in which it is read.
   The slice passes its bar at 26 of 30.
-- **Flat hold in shift and capture mode, -6.7 ps at FF and -3.7 ps at SS.** The failing hops are scan hops inside
-  `u_slice2` and `u_slice3`, from a ring node flop on the slice's `ring_clk` tree to one on its `clk` tree. In the
-  test modes both slice pins take one group clock, and the top's clock tree now delivers `clk` to those slices
-  later against `ring_clk` than the slice's own repair allowed for. Each level's sign-off meets hold, and
-  functional mode meets it flat at +5.2 ps. The fix is a top-level ECO that balances the two slice clock pins in
-  the test modes.
+- **Sign-off and hand-off at one commit.** `make signoff` passed at 305401c and `make handoff` at 1858feb, which
+  changes only the hand-off's read-back check, in one clean checkout (see Release). Both remain to be run from a
+  clean checkout of one commit.
 - The register files are the kit's placeholders, with typical-only timing and no layout, so every figure that
   involves them is an estimate.
 
 Release
 -------
 
-Release 1.0 is commit 5e0b650. The figures above come from `make signoff` of commit feadf75 in a clean checkout with
-an empty `build/`. The commits between the two change only documents, run records and the constraints file that the
-hand-off's read-back check reads; `make handoff` ran in that checkout with the read-back as in 5e0b650, after its
-first pass had stopped on the handed-off constraints (`runs/handoff.rst`). It built `build/handoff`: for each level
-the GDS (the top's with the slice merged), LEF abstract, Liberty at SS, TT and FF, final netlist, scan chain list,
-SPEF at SS and FF, the constraints of the functional, shift and capture modes, and the static IR results of both
-workloads. The integration notes (`doc/integration.rst`) describe the views and how to use them. The release is not
-signed off: the items above stay open.
+Release 1.0 is commit 1858feb. The figures above come from `make signoff` of commit 305401c in a clean checkout with
+an empty `build/`. It ended with exit status 0: the slice SIGNOFF PASS, the top SIGNOFF OPEN on its listed mutant
+score, and every own check passed. `make handoff` followed in the same checkout. It wrote every view and then
+stopped at its read-back on two outputs, `evt_ready` and `res_valid`, by 1.6 ps: its flat reading took the core
+reset's path into them, where sign-off gives their clocked paths. Commit 1858feb changes only the read-back
+(`checks/handoff_timing.tcl`), and `make handoff` then passed in the same checkout (`runs/handoff.rst`). So
+`make signoff` and `make handoff` have not yet passed at one commit. The hand-off in `build/handoff` holds, for each
+level, the GDS (the top's with the slice merged), LEF abstract, Liberty at SS, TT and FF, final netlist, scan chain
+list, SPEF at SS and FF, the constraints of the functional, shift and capture modes, and the static IR results of
+both workloads. The integration notes (`doc/integration.rst`) describe the views and how to use them. The release is
+not signed off: the items above stay open.
 
 RTL freeze
 ----------
