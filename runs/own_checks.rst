@@ -64,8 +64,9 @@ to one on its ``clk`` tree::
 In the test modes both slice pins take one group clock. The top's alignment of the slice clocks had put two buffers
 on the ``clk`` pins of those two slices and none on the ring mux's input, so ``clk`` came 24 ps after ``ring_clk`` at
 FF. The top now delays the ring mux's test input by one buffer on those slices, and none on the other two, where the
-pins stood 7 ps apart (``runs/qpc_top_layout.rst``). Functional mode does not pass those buffers, and its flat figures
-moved only with the rebuilt tree (setup +132.0 to +120.3 ps at SS, hold +5.2 to +4.3 ps at FF).
+pins stood 7 ps apart (``runs/qpc_top_layout.rst``). Functional mode does not pass those buffers; its flat figures moved
+because the repair after the tree and the routes came out differently (setup +132.0 to +120.3 ps at SS, hold +5.2 to
++4.3 ps at FF).
 
 On the layouts before the clock muxes moved into their wrapper the same check gave, in ps:
 
