@@ -367,9 +367,9 @@ shift run. The register files are counted with at least the specification's 2.0 
 Figures
 -------
 
-The figures below come from run ``release-1.0`` (``runs/runs.csv``): ``make signoff`` of commit 305401c in a clean
-checkout, with the project's own checks, and ``make handoff`` after it in the same checkout, whose read-back passed
-with the check of commit 1858feb.
+The figures below come from run ``release-1.0`` (``runs/runs.csv``): ``make signoff`` of commit df96460, release
+1.0, in a clean checkout, with the project's own checks, and ``make handoff`` after it in the same checkout, which
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -435,6 +435,4 @@ after the following items are closed.
 * The top catches 25 of its 30 drawn mutants, one short of the sign-off bar of 85%, after three attempts at better
   tests. The survivors and the rules that keep a port-level test from each are listed among the open sign-off
   items. The slice passes its sign-off.
-* The views come from the sign-off run of commit 305401c, and their read-back passed with the check of commit
-  1858feb, which changes nothing else. Sign-off and hand-off have yet to run together from one commit.
 * The register files are the kit's placeholders, without layout and with typical-only timing (see `Views`_).

@@ -163,15 +163,32 @@ Not compared
   ``VIA_VIA34``, ``VIA_VIA45`` and ``VIA_VIA56`` cells hold every shape twice, from the flow's merge by cell name,
   with the same geometry.
 - The IR results are sign-off's files, copied unchanged.
-- ``make handoff`` has not been run into ``build/handoff``, because the present build has no sign-off of its
-  layouts.
 
 Release run
 -----------
 
-In run ``release-1.0`` (``runs/runs.csv``) ``make handoff`` ran after ``make signoff`` of commit 305401c in the same
-clean checkout. It wrote every view (134 MB for the slice, 301 MB for the top) and stopped at the read-back on two
-outputs::
+In run ``release-1.0`` (``runs/runs.csv``) ``make signoff`` of commit df96460 ran in a clean checkout with an empty
+``build/`` and ended with exit status 0 after 1 h 37 min. ``make handoff`` followed in the same checkout at its
+first attempt and passed after 4 min 11 s. It wrote every view (134 MB for the slice, 301 MB for the top) and gave
+the figures in the table above::
+
+    PASS handoff: qpc_top has 1507 pins, the DEF 1507
+    PASS handoff: qpc_top is 341.280 by 178.200 um, the DEF's qpc_top 341.280 by 178.200 um
+    PASS handoff SS setup: 1498 ports timed flat, 0 timed otherwise in the view
+    PASS handoff SS setup: 1498 ports of the view within 15 ps of the flat slack
+    PASS handoff SS setup: flat worst slack 126.7 ps, sign-off's 126.7 ps
+    PASS handoff SS setup: 748 output ports of sign-off, 0 apart by 1 ps or more in the flat reading
+    PASS handoff FF hold: 1498 ports timed flat, 0 timed otherwise in the view
+    PASS handoff FF hold: 1498 ports of the view within 15 ps of the flat slack
+    PASS handoff FF hold: flat worst slack 4.3 ps, sign-off's 4.3 ps
+    PASS handoff FF hold: 748 output ports of sign-off, 0 apart by 1 ps or more in the flat reading
+
+Earlier release runs
+--------------------
+
+In run ``release-305401c`` ``make handoff`` ran after ``make signoff`` of commit 305401c in the same clean checkout.
+That sign-off gave the same figures as ``release-1.0``. The hand-off wrote every view and stopped at the read-back on
+two outputs::
 
     FAIL handoff SS setup: 748 output ports of sign-off, 2 apart by 1 ps or more in the flat reading, such as evt_ready (210.507553 against 212.1)
 
@@ -180,17 +197,10 @@ SS. The flat reading took each port's worst path of any kind, and for these two 
 path from ``rst_n`` under its maximum delay, +210.5 and +261.7 ps. On the layouts before, the reset's path lay above
 the clocked one, and the figures agreed by chance. The read-back session now takes, for each port, the worst path
 with a clock at both ends (``checks/handoff_timing.tcl``, commit 1858feb, which changes nothing else). In the same
-checkout, updated to that commit, ``make handoff`` then passed with the figures in the table above::
+checkout, updated to that commit, ``make handoff`` then passed with the figures that ``release-1.0`` repeats.
 
-    PASS handoff SS setup: 1498 ports of the view within 15 ps of the flat slack
-    PASS handoff SS setup: flat worst slack 126.7 ps, sign-off's 126.7 ps
-    PASS handoff SS setup: 748 output ports of sign-off, 0 apart by 1 ps or more in the flat reading
-    PASS handoff FF hold: 1498 ports of the view within 15 ps of the flat slack
-    PASS handoff FF hold: flat worst slack 4.3 ps, sign-off's 4.3 ps
-    PASS handoff FF hold: 748 output ports of sign-off, 0 apart by 1 ps or more in the flat reading
-
-The outputs' view less flat now reaches -9.1 ps at SS, on ``evt_ready``, whose clocked path the view holds beside
-the reset's arc.
+With the read-back of commit 1858feb the outputs' view less flat reaches -9.1 ps at SS in both runs, on
+``evt_ready``, whose clocked path the view holds beside the reset's arc.
 
 In the release run of commit feadf75 the first pass of ``make handoff`` stopped at the read-back too: the sessions
 read the handed-off constraints, which name each reference register by its instance pin, and the wrapper has no

@@ -33,5 +33,7 @@ release-feadf75,qpc_top,GDS,117.1,0,5.2,,0,60816,"make signoff of feadf75 from a
 ring-balance-late,qpc_top,GDS,,,,,,,"buffers ahead of each ring clock mux's test input until the slice's two clock pins met by the late arrival over both corners: 1, 1, 2 and 2 buffers; flat hold at FF -9.3 ps from the clk tree to the ring_clk tree, with the flow's extraction of the top"
 ring-balance-mean,qpc_top,GDS,89.1,0,5.3,,0,,"buffer count by the gap between the two trees' mean insertion delays from the slice's views: 0, 0, 2 and 2; ring_clk 6 ps after clk at the fast corner on two slices by the flow's estimate; not timed flat (ECO's own timing)"
 ring-balance-fast,qpc_top,GDS,123.5,0,5.6,,0,,"buffers while the ring_clk pin's fast arrival stays at or before the clk pin's: 0, 0, 1 and 1; worst hop between a slice's two trees +7.4 ps at FF and +25.9 ps at SS, flat, with the flow's extraction of the top (ECO's own timing)"
-release-1.0,qpc_slice,GDS,9.1,0,6.9,,0,10406,"make signoff of 305401c from a clean checkout, exit 0: SIGNOFF PASS; mutants 26/30; forwarding loop +139.4 ps; IR 0.30% VDD, 0.26% VSS, shift 0.04%; 17910 placed cells, 2538 hold buffers (6.8%); layout equal to release-feadf75's"
-release-1.0,qpc_top,GDS,126.6,0,4.3,,0,60816,"make signoff of 305401c from a clean checkout, exit 0: SIGNOFF OPEN on mutants (25/30); IR 0.78% VDD, 0.84% VSS at 128.8 mW, shift 0.15%, 0.15%; 25369 placed cells, 3724 hold buffers (8.1%); flat hold +4.3 ps at FF in every mode; make handoff passed after the read-back fix of 1858feb"
+release-305401c,qpc_slice,GDS,9.1,0,6.9,,0,10406,"make signoff of 305401c from a clean checkout, exit 0: SIGNOFF PASS; mutants 26/30; forwarding loop +139.4 ps; IR 0.30% VDD, 0.26% VSS, shift 0.04%; 17910 placed cells, 2538 hold buffers (6.8%); layout equal to release-feadf75's"
+release-305401c,qpc_top,GDS,126.6,0,4.3,,0,60816,"make signoff of 305401c from a clean checkout, exit 0: SIGNOFF OPEN on mutants (25/30); IR 0.78% VDD, 0.84% VSS at 128.8 mW, shift 0.15%, 0.15%; 25369 placed cells, 3724 hold buffers (8.1%); flat hold +4.3 ps at FF in every mode; make handoff passed after the read-back fix of 1858feb"
+release-1.0,qpc_slice,GDS,9.1,0,6.9,,0,10406,"make signoff of df96460 (release 1.0) from a clean checkout, exit 0 after 1 h 37 min for both levels: SIGNOFF PASS; mutants 26/30; IR 0.30% VDD, 0.26% VSS, shift 0.04%; 17910 placed cells, 2538 hold buffers (6.8%); figures equal to release-305401c's (runs/signoff.csv)"
+release-1.0,qpc_top,GDS,126.6,0,4.3,,0,60816,"make signoff of df96460 (release 1.0) from a clean checkout, exit 0: SIGNOFF OPEN on mutants (25/30); IR 0.78% VDD, 0.84% VSS at 128.8 mW, shift 0.15%, 0.15%; 25369 placed cells, 3724 hold buffers (8.1%); every own check passed, flat hold +4.3 ps at FF in every mode; make handoff in the same checkout passed at its first attempt in 4 min 11 s; figures equal to release-305401c's"

@@ -28,16 +28,16 @@ qpc_top,bench_shift_from_ns,533
 qpc_top,bench_shift_to_ns,12543
 qpc_top,bench_stream_events_per_cycle,1
 qpc_top,bench_stream_results_per_cycle,1
-qpc_top,cell_area_um2,3449.07
+qpc_top,cell_area_um2,3442.89
 qpc_top,core_area_um2,58590.6
 qpc_top,die_area_um2,60816.1
 qpc_top,excepted_endpoints,1901
 qpc_top,exceptions,23
-qpc_top,hold_slack_ns,0.005213
+qpc_top,hold_slack_ns,0.004326
 qpc_top,max_delays_ns,1.176
 qpc_top,period_ns,1.176
-qpc_top,power_mw,128.784
-qpc_top,setup_slack_ns,0.117067
+qpc_top,power_mw,128.781
+qpc_top,setup_slack_ns,0.126563
 qpc_top,synth_cells,10745
 qpc_top,timed_endpoints,34158
-qpc_top,wire_length_um,301183
+qpc_top,wire_length_um,301305

@@ -13,9 +13,9 @@ and carries the receive parser's 576-bit payload bus from south to north. The bl
 The design is **not signed off**. The slice's whole sign-off run ends **SIGNOFF PASS**. The top's ends SIGNOFF OPEN
 with its mutant score alone open (25 of 30 against a bar of 26, after three attempts at better tests), listed below
 and in `signoff/pending`. Everything else passes, the project's own checks included. The figures below come from one
-`make signoff` of commit 305401c from a clean checkout with an empty `build/`, followed by `make handoff` in the same
-checkout (run `release-1.0` in `runs/runs.csv`; Release below says how the hand-off passed). Register-file paths,
-power and IR rest on the kit's typical-only register-file models and are estimates.
+`make signoff` of commit df96460 from a clean checkout with an empty `build/`, followed by `make handoff` in the
+same checkout, which passed (run `release-1.0` in `runs/runs.csv`). Commit df96460 is release 1.0. Register-file
+paths, power and IR rest on the kit's typical-only register-file models and are estimates.
 
 Targets and results
 -------------------
@@ -54,26 +54,25 @@ Open items
   routed netlists checks the chains. One inverts the clock of an output-queue entry's gate, which then writes the
   same data half a cycle early, and the issue rule never lets an entry be written in the cycle in which it is read.
   The slice passes its bar at 26 of 30.
-- **Sign-off and hand-off at one commit.** `make signoff` passed at 305401c and `make handoff` at 1858feb, which
-  changes only the hand-off's read-back check, in one clean checkout (see Release). Both remain to be run from a
-  clean checkout of one commit.
 - The register files are the kit's placeholders, with typical-only timing and no layout, so every figure that
   involves them is an estimate.
 
 Release
 -------
 
-Release 1.0 is commit 1858feb. The figures above come from `make signoff` of commit 305401c in a clean checkout with
-an empty `build/`. It ended with exit status 0: the slice SIGNOFF PASS, the top SIGNOFF OPEN on its listed mutant
-score, and every own check passed. `make handoff` followed in the same checkout. It wrote every view and then
-stopped at its read-back on two outputs, `evt_ready` and `res_valid`, by 1.6 ps: its flat reading took the core
-reset's path into them, where sign-off gives their clocked paths. Commit 1858feb changes only the read-back
-(`checks/handoff_timing.tcl`), and `make handoff` then passed in the same checkout (`runs/handoff.rst`). So
-`make signoff` and `make handoff` have not yet passed at one commit. The hand-off in `build/handoff` holds, for each
-level, the GDS (the top's with the slice merged), LEF abstract, Liberty at SS, TT and FF, final netlist, scan chain
-list, SPEF at SS and FF, the constraints of the functional, shift and capture modes, and the static IR results of
-both workloads. The integration notes (`doc/integration.rst`) describe the views and how to use them. The release is
-not signed off: the items above stay open.
+Release 1.0 is commit df96460. In a clean checkout of it, with an empty `build/`, `make signoff` ended with exit
+status 0 after 1 h 37 min: the slice SIGNOFF PASS, the top SIGNOFF OPEN on its listed mutant score, and every own
+check passed. `make handoff` followed in the same checkout and passed after 4 min 11 s: it wrote every view and read
+the top's abstract and Liberty back within the limits of `runs/handoff.rst`. In the same checkout `make equiv-top`
+proved the top's final netlist equivalent to its RTL, and `make check-fail-cases` showed each of the seven own checks
+failing on its bad input. The table above comes from that run (`release-1.0` in `runs/runs.csv`). The hand-off in
+`build/handoff` holds, for each level, the GDS (the top's with the slice merged), LEF abstract, Liberty at SS, TT and
+FF, final netlist, scan chain list, SPEF at SS and FF, the constraints of the functional, shift and capture modes,
+and the static IR results of both workloads. The integration notes (`doc/integration.rst`) describe the views and how
+to use them. The release is not signed off: the items above stay open.
+
+The runs before it are kept in `runs/runs.csv`: `release-305401c` gave the same figures, and its hand-off passed only
+after a change to the read-back check (commit 1858feb), so sign-off and hand-off had not then passed at one commit.
 
 RTL freeze
 ----------
