@@ -65,11 +65,12 @@ status 0 after 1 h 37 min: the slice SIGNOFF PASS, the top SIGNOFF OPEN on its l
 check passed. `make handoff` followed in the same checkout and passed after 4 min 11 s: it wrote every view and read
 the top's abstract and Liberty back within the limits of `runs/handoff.rst`. In the same checkout `make equiv-top`
 proved the top's final netlist equivalent to its RTL, and `make check-fail-cases` showed each of the seven own checks
-failing on its bad input. The table above comes from that run (`release-1.0` in `runs/runs.csv`). The hand-off in
-`build/handoff` holds, for each level, the GDS (the top's with the slice merged), LEF abstract, Liberty at SS, TT and
-FF, final netlist, scan chain list, SPEF at SS and FF, the constraints of the functional, shift and capture modes,
-and the static IR results of both workloads. The integration notes (`doc/integration.rst`) describe the views and how
-to use them. The release is not signed off: the items above stay open.
+failing on its bad input. The table above comes from that run (`release-1.0` in `runs/runs.csv`). Its check lines and
+verdicts are in `runs/signoff_release.rst`. The hand-off in `build/handoff` holds, for each level, the GDS (the top's
+with the slice merged), LEF abstract, Liberty at SS, TT and FF, final netlist, scan chain list, SPEF at SS and FF,
+the constraints of the functional, shift and capture modes, and the static IR results of both workloads. The
+integration notes (`doc/integration.rst`) describe the views and how to use them. The release is not signed off: the
+items above stay open.
 
 The runs before it are kept in `runs/runs.csv`: `release-305401c` gave the same figures, and its hand-off passed only
 after a change to the read-back check (commit 1858feb), so sign-off and hand-off had not then passed at one commit.
