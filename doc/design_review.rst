@@ -264,8 +264,8 @@ The changes made while closing both levels were read against the requirements in
      - The specification allowed up to 8 allocated window entries, from the output queue's limit. The issue rule
        gives at most 6, so entries 6 and 7 are never allocated and a fault in their logic cannot show at a port.
      - none
-     - The specification states the bound of 6 with its proof. ``WINDOW_DEPTH`` stays 8, which leaves room for
-       two more pipeline stages.
+     - The specification states the bound of 6 with its proof. ``WINDOW_DEPTH`` stayed 8, which left room for
+       two more pipeline stages, until row 28.
      - ``qpc_pipe_window_six``, ``qpc_pipe_allocated_limit_low``, ``qpc_pipe_squash_keeps_stages``
    * - 26
      - Synthesis built each clock mux with the consensus term ``clk_0 | clk_1``, which put each clock on two pins
@@ -285,3 +285,13 @@ The changes made while closing both levels were read against the requirements in
        modes use, while the ``ring_clk`` pin's fast arrival stays at or before the ``clk`` pin's. Functional mode
        is unchanged.
      - flat timing of the hierarchy in shift and capture mode at SS and FF
+   * - 28
+     - ``WINDOW_DEPTH`` falls from 8 to 6, the allocation bound. A seventh allocation, or a full window at I0,
+       would stall issue at depth 6 where depth 8 goes on, and ``evt_credit`` and the results would change
+       timing. With no free entry, I0 would hold the event and return its credit later.
+     - serious
+     - The bound of 6 and its proof stand in the specification (Window depth). The in-flight count shrinks
+       from 5 to 4 bits and holds at most 6 plus 8 queued results.
+     - window-depth comparison (depths 6 and 8 side by side on every slice output port for WINDOW_CYCLES
+       ``clk`` cycles of the testbench's traffic mixes; depth 5 fails), ``qpc_pipe_window_six``, the release
+       testbench unchanged

@@ -275,7 +275,7 @@ flop at the port and every output is driven by a flop.
      - east
      - one-cycle pulse, returns one result credit
 
-The slice parameter ``WINDOW_DEPTH`` is 8 and can be set from 6 to 12. It changes no port.
+The slice parameter ``WINDOW_DEPTH`` is 6 and can be set from 6 to 12. It changes no port.
 
 Handshakes
 ----------
@@ -325,11 +325,13 @@ Slice credits
 The top sends an event to a slice (``evt_valid`` high for one cycle) only when it holds an event credit for that
 slice. It starts with none. After a reset sweep the slice returns 6 credits with 6 ``evt_credit`` pulses, one per
 cycle, and afterwards one pulse on the edge after each event issues from its input FIFO, an event that passes the
-empty FIFO included. The slice sends a result only when it holds a result credit. Its result credit counter is
-cleared by reset and counts every ``res_credit`` pulse, those that arrive during the sweep included. The top sends 4
-``res_credit`` pulses, one per cycle, from the first cycle after reset, then one for each result that leaves the
-slice's landing FIFO. A result credit can be spent in the cycle after it reaches the slice's port register. A credit
-spent and a credit returned on the same edge leave the counter unchanged.
+empty FIFO included. The top must send no event until all 6 credits have returned, because a credit returned for an
+issue in one of those 6 cycles merges with the sweep's pulse and is lost. The slice sends a result only when it
+holds a result credit. Its result credit counter is cleared by reset and counts every ``res_credit`` pulse, those
+that arrive during the sweep included. The top sends 4 ``res_credit`` pulses, one per cycle, from the first cycle
+after reset, then one for each result that leaves the slice's landing FIFO. A result credit can be spent in the
+cycle after it reaches the slice's port register. A credit spent and a credit returned on the same edge leave the
+counter unchanged.
 
 Ring
 ~~~~

@@ -281,7 +281,7 @@ The model checks the following:
      - 3
      - 3
      - 6
-     - 8
+     - 6
    * - output queue
      - 4
      - 3
@@ -314,8 +314,8 @@ window of 3. With READ and MODIFY, a window of 4 did not finish within the limit
 The stages from I0 to C5 are the design's, but the window, the output queue and the events per run are scaled
 down, and each of them also caps the allocated entries. With a window of 3 or 4 the window is below the bound of 5
 and can fill, which the design's window never does, so in those runs the count holds by size alone and the stage
-invariant is the check that matters. ``qpc_pipe_window_six`` has the smallest accepted depth of 6 and an output
-queue of 6, so that only the pipeline limits the count, as in the design. Its 5 events fill R1 to C5, as
+invariant is the check that matters. ``qpc_pipe_window_six`` has the design's depth of 6 and an output queue
+of 6, so that only the pipeline limits the count, as in the design. Its 5 events fill R1 to C5, as
 ``qpc_pipe_allocated_limit_low`` shows, but cannot exceed them. The same run with 6 events, or with 2 queue pairs,
 did not finish within the limit. The bound for more events rests on the stage invariant, which every run checks,
 and on the issue rule that allocates nothing new while an entry is REPLAY (specification, Window depth).

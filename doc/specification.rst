@@ -41,7 +41,7 @@ Levels and instances
      - 4 ``fakeregfile_64x64`` (2 event buffer, 2 result buffer)
 
 The slice is hardened once and placed four times. Its one parameter is ``WINDOW_DEPTH``, the number of window
-entries, which is 8 and may be set from 6 to 12. Synthesized cells are counted without buffers and ties, and placed
+entries, which is 6 and may be set from 6 to 12. Synthesized cells are counted without buffers and ties, and placed
 cells without fill, decap and tap cells, on the routed layouts of the release run. Placement adds the scan swap, the
 clock trees, hold buffers (about 2,500 in a slice and 3,700 in the top) and repair buffers, so a slice grows by
 about 5,200 cells and the top by about 14,900.
@@ -636,13 +636,14 @@ any traffic, stall, squash or reset. The bound follows from the issue rules of `
 * A full output queue and missing result or event credits only hold issue. A ``clk`` reset frees every entry, and
   the sweep holds issue until it ends.
 
-Because at most 5 entries are taken when I0 allocates, the lowest free entry is always one of entries 0 to 5. A
-depth of 6 therefore sustains full rate, and at any depth from 6 to 12 the stall for a full window does not occur.
-At the design's depth of 8, entries 6 and 7 stay FREE from reset on, so their data, version and match logic never
-affect a result. The output queue rule alone would allow 8 allocated entries. ``WINDOW_DEPTH`` stays at the
-planned 8, which keeps two spare entries for up to two more pipeline stages between I0 and C5 should timing need
-them, since each added stage raises the bound by one. The pipeline model checks the bound at a depth of 6 (Protocol
-models, Pipeline model).
+Because at most 5 entries are taken when I0 allocates, the lowest free entry is always one of entries 0 to 5. The
+window therefore has 6 entries (``WINDOW_DEPTH``), which sustain full rate, and the stall for a full window never
+occurs. The output queue rule alone would allow 8 allocated entries. A depth of 6 to 12 gives the same behaviour at
+every port, and each added entry stays FREE from reset on. The in-flight count of the output queue rule counts
+allocated entries, so it never exceeds 6, and with 8 queued results the sum fits the 4 bits that a depth of 6
+gives it. The pipeline model checks the bound at a depth of 6 (Protocol models, Pipeline model). One of the
+project's own checks runs a slice of depth 6 beside one of depth 8 on the same inputs for over a million ``clk``
+cycles of mixed traffic and compares every output port on every cycle. The same comparison at depth 5 fails.
 
 .. list-table::
    :header-rows: 1
@@ -651,17 +652,17 @@ models, Pipeline model).
      - Slice cells (synthesized)
      - Slice flops
    * - 6
-     - 12,289
-     - 4,254
+     - 12,322
+     - 4,255
    * - 8
-     - 12,972
-     - 4,513
+     - 12,955
+     - 4,514
    * - 12
-     - 14,362
+     - 14,306
      - 5,063
 
-Each entry adds about 350 cells and 135 flops. No depth reaches the first estimate of 22,000 cells per slice, and
-depth 12 would add cells that serve no function.
+The figures come from synthesis of each depth with the release 1.1 RTL, counted as synthesis reports them. Each
+entry adds about 330 cells and 130 flops that serve no function.
 
 Input FIFO and event credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 module qpc_slice
   import qpc_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 8
+  parameter int WINDOW_DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

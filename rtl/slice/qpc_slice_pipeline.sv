@@ -1,7 +1,7 @@
 module qpc_slice_pipeline
   import qpc_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 8,
+  parameter int WINDOW_DEPTH = 6,
   parameter int QUEUE_DEPTH = 8
 ) (
   input  logic                 clk,
