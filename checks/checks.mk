@@ -24,10 +24,10 @@ EXTRA_TCL ?=
 CHECK_MODES := func shift capture
 CHECK_CORNERS := SS FF
 
-.PHONY: checks check-flat-timing check-scan-shift check-fourstate check-clocks check-layout-targets check-handoff check-fail-cases
+.PHONY: checks check-flat-timing check-scan-shift check-fourstate check-window-depth check-clocks check-layout-targets check-handoff check-fail-cases
 
 # make -k -j 2 checks runs two sessions at a time and reports every miss
-checks: check-flat-timing check-scan-shift check-fourstate check-clocks check-layout-targets
+checks: check-flat-timing check-scan-shift check-fourstate check-window-depth check-clocks check-layout-targets
 
 # one session for each mode and corner
 flat_session = MODE=$(1) CORNER=$(2) LIBS="$(call check_libs,$(2))" SDC=constraints/qpc_top.$(1).sdc \
@@ -65,6 +65,10 @@ check-scan-shift:
 # four-state run of the top's RTL from reset
 check-fourstate:
 	@tools/fourstate.sh
+
+# the slice at window depth 6 against depth 8, every port on every cycle
+check-window-depth:
+	@tools/window_depth.sh 6
 
 # layout targets of each level from its final DEF, slice first
 PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
@@ -127,6 +131,7 @@ check-fail-cases:
 	$(call expect_failure,python3 checks/scan_shift.py qpc_slice --netlist $(SLICE_NETLIST) \
 	  --chains tests/cases/checks_scan_shift/scan_chains.txt --models models/fakeregfile_128x64.sv --work $(CASES_DIR)/scan_shift,scan-shift); \
 	$(call expect_failure,tools/fourstate.sh tests/cases/checks_fourstate/qpc_ring_node.sv,fourstate); \
+	$(call expect_failure,tools/window_depth.sh 5,window-depth); \
 	$(call expect_failure,LEVEL=qpc_slice WORK=$(CASES_DIR)/layout_targets DEF=tests/cases/checks_layout_targets/qpc_slice.def \
 	  SYNTH_NETLIST=build/qpc_slice/synth/qpc_slice.v LEFS="$(CHECK_LEFS) $(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef" \
 	  $(OPENROAD) checks/layout_targets.tcl,layout-targets); \
