@@ -47,6 +47,13 @@ what = "unread_input"
 names = ["evt_data[6]", "evt_data[7]", "evt_data[110]", "evt_data[111]", "evt_data[112]", "evt_data[113]", "evt_data[114]", "evt_data[115]", "evt_data[116]", "evt_data[117]", "evt_data[118]", "evt_data[119]", "evt_data[120]", "evt_data[121]", "evt_data[122]", "evt_data[123]", "evt_data[124]", "evt_data[125]", "evt_data[126]", "evt_data[127]", "test_mode"]
 reason = "the descriptor's bits 7:6 and 127:110 are ignored by every event type; the slice's resets come synchronized from the top, so test_mode has no load"
 
+# a chain that ends on a ring flop; this entry comes first, so it also takes an enable bit that ends a chain
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*"]
+to = ["scan_out"]
+reason = "a scan chain may end on any ring flop, as its place decides; scan_out is read only in shift mode, where one scan clock drives both clock ports, and its value in the other modes is unused"
+
 # the ring node's four-phase handshake and enables
 [[crossing]]
 scheme = "synchroniser"
@@ -58,9 +65,3 @@ scheme = "qualified"
 from = ["u_ring_node.snapshot"]
 to = ["u_ring_node.shadows"]
 reason = "the snapshot is held stable from the request until the acknowledge, synchronized into ring_clk, has let the shadows copy it"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ring_node.segment"]
-to = ["scan_out"]
-reason = "a scan chain may end on a ring flop; scan_out is read only in shift mode, where one scan clock drives both clock ports, and its value in the other modes is unused"
