@@ -27,6 +27,7 @@ help:
 	@echo "equiv-slice                   the slice's placed netlist against its RTL"
 	@echo "equiv-top                     the top's final netlist against its RTL, slices as black boxes"
 	@echo "early-slice early-top         early sign-off of constraints and taps"
+	@echo "power-files                   bump feed points of the top's IR analysis, from its floorplan (signoff/power)"
 	@echo "handoff                       views of both levels for integration (build/handoff), after signoff"
 	@echo "signoff                       every level to GDS, sign-off of each (both IR workloads) and the project's own checks"
 	@echo "checks                        the project's own checks of the routed hierarchy (build/checks)"
@@ -71,7 +72,7 @@ bench-top:
 	$(SIGNOFF) run signoff/qpc_top.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/qpc_top/bench
 
 # every step runs, and each one's log stays in build/ci
-CI_STEPS := bench-top bench-slice check-place-slice equiv-slice early-slice early-top check-layout-slice
+CI_STEPS := bench-top bench-slice check-window-depth check-place-slice equiv-slice early-slice early-top check-layout-slice
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -84,6 +85,11 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# bump array of the top's IR analysis, from the die of its floorplan; the files are committed
+.PHONY: power-files
+power-files: build/qpc_top/floorplan/qpc_top.def
+	python3 signoff/power/bumps.py $<
+
 # every level from its RTL to GDS, the sign-off command on each level in both IR workloads, then the own checks;
 # the slice first, because the top reads its views and its run
 SIGNOFF_JOBS ?= 8
@@ -94,5 +100,6 @@ signoff-slice: gds-slice views-slice
 	$(SIGNOFF) run signoff/qpc_slice.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/qpc_slice.toml -j $(SIGNOFF_JOBS) -D ir=shift --only power,ir --out build/signoff/qpc_slice_shift
 signoff-top: gds-top signoff-layout-top
+	python3 signoff/power/bumps.py build/qpc_top/floorplan/qpc_top.def --check
 	$(SIGNOFF) run signoff/qpc_top.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/qpc_top.toml -j $(SIGNOFF_JOBS) -D ir=shift --only power,ir --out build/signoff/qpc_top_shift

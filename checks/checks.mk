@@ -132,6 +132,7 @@ check-fail-cases:
 	  --chains tests/cases/checks_scan_shift/scan_chains.txt --models models/fakeregfile_128x64.sv --work $(CASES_DIR)/scan_shift,scan-shift); \
 	$(call expect_failure,tools/fourstate.sh tests/cases/checks_fourstate/qpc_ring_node.sv,fourstate); \
 	$(call expect_failure,tools/window_depth.sh 5,window-depth); \
+	$(call expect_failure,python3 signoff/power/bumps.py tests/cases/checks_power_bumps/qpc_top.def --check,power-bumps); \
 	$(call expect_failure,LEVEL=qpc_slice WORK=$(CASES_DIR)/layout_targets DEF=tests/cases/checks_layout_targets/qpc_slice.def \
 	  SYNTH_NETLIST=build/qpc_slice/synth/qpc_slice.v LEFS="$(CHECK_LEFS) $(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef" \
 	  $(OPENROAD) checks/layout_targets.tcl,layout-targets); \

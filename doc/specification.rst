@@ -979,8 +979,8 @@ of them back to back on one queue pair, bus toggling at 50%) and for the shift s
 The register files' models have typical views only, so every power and IR figure is an estimate. The sign-off
 power check adds the macro power below to each register file's own Liberty power (4.7 mW in the functional window,
 0.67 mW in shift), so the slice's own analysis counts a ``fakeregfile_128x64`` at 6.7 mW. At the top a slice counts
-at the power that this table implies: its logic power from its own analysis (3.59 mW functional, 1.27 mW shift)
-plus ten register files, 23.6 mW and 3.3 mW. The top's own register files count at Liberty plus the table's
+at the power that this table implies: its logic power from its own analysis (3.50 mW functional, 1.18 mW shift)
+plus ten register files, 23.5 mW and 3.2 mW. The top's own register files count at Liberty plus the table's
 figure.
 
 .. list-table::
