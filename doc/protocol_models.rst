@@ -8,7 +8,7 @@ log, and the forwarding, version check, squash and replay rules of the specifica
 
 Both models are run by ``make model``, outside CI. The target installs the Debian package ``rumur`` when it is
 missing, translates each model to C, compiles it with ``gcc -O2 -mcx16`` and runs it with 4 threads and a limit of
-300 s. A run that finds an error or does not finish fails the target. Each model has variant switches, constants
+2,400 s. A run that finds an error or does not finish fails the target. Each model has variant switches, constants
 that are ``true`` in the design, and the pipeline model's ``WITH_PMTU`` adds READ and MODIFY to its events. The
 target also builds each variant with one switch turned off and requires that it fails with its own error, so every
 check is seen to fail once on a bad design. One more variant lowers the pipeline model's ``ALLOCATED_LIMIT`` by one
@@ -50,7 +50,12 @@ Results
    * - ``qpc_pipe_window_six``
      - window 6, output queue 6, 1 queue pair, 5 events per run
      - 1,347,943
-     - 166 s
+     - 156 s
+     - no error
+   * - ``qpc_pipe_six_events``
+     - window 6, output queue 6, 1 queue pair, 6 events per run
+     - 8,617,545
+     - 1,033 s
      - no error
    * - ``qpc_link_credits_dropped``
      - as ``qpc_link``, result credits dropped during the sweep
@@ -89,7 +94,7 @@ Results
      - fails, allocated entries within the limit
 
 Times are wall-clock, on 4 threads for the design runs and one thread for the variants, on a machine shared with
-other jobs. The whole target takes about 13 minutes.
+other jobs. The whole target takes about 30 minutes.
 
 Message model
 -------------
@@ -307,18 +312,20 @@ The model checks the following:
      - 1 bit
      - 1 bit is enough
 
-A window of 4 with 5 events took 278 s for 7.7 million states, too close to the limit, so the five-event run uses a
-window of 3. With READ and MODIFY, a window of 4 did not finish within the limit, so that run also uses a window of
-3.
+The limit was 300 s when these sizes were chosen. A window of 4 with 5 events took 278 s for 7.7 million states,
+too close to that limit, so the five-event run uses a window of 3. With READ and MODIFY, a window of 4 did not
+finish within it, so that run also uses a window of 3.
 
 The stages from I0 to C5 are the design's, but the window, the output queue and the events per run are scaled
 down, and each of them also caps the allocated entries. With a window of 3 or 4 the window is below the bound of 5
 and can fill, which the design's window never does, so in those runs the count holds by size alone and the stage
 invariant is the check that matters. ``qpc_pipe_window_six`` has the design's depth of 6 and an output queue
 of 6, so that only the pipeline limits the count, as in the design. Its 5 events fill R1 to C5, as
-``qpc_pipe_allocated_limit_low`` shows, but cannot exceed them. The same run with 6 events, or with 2 queue pairs,
-did not finish within the limit. The bound for more events rests on the stage invariant, which every run checks,
-and on the issue rule that allocates nothing new while an entry is REPLAY (specification, Window depth).
+``qpc_pipe_allocated_limit_low`` shows, but cannot exceed them. ``qpc_pipe_six_events`` gives the same window a
+sixth event, one more than R1 to C5 can hold, and no edge leaves more than 5 entries allocated. It needs about 17
+minutes, so the limit of a run is 40 minutes. The run with 2 queue pairs was not tried again. The bound for more
+events rests on the stage invariant, which every run checks, and on the issue rule that allocates nothing new while
+an entry is REPLAY (specification, Window depth).
 
 The model leaves out the QP states and BAD_STATE, a MODIFY to any epsn but 0, QUERY, NOT_RESIDENT, msn and the NAK
 and duplicate counters. READ and MODIFY are checked only in the run with a window of 3. The credit stands for every

@@ -1,5 +1,5 @@
 MODEL_DIR := build/model
-MODEL_TIME_LIMIT := 300
+MODEL_TIME_LIMIT := 2400
 MODEL_THREADS := 4
 
 # run name, model, constants changed from the file (or -), error the run must end with (or - for a clean pass)
@@ -10,6 +10,7 @@ MODEL_RUNS := \
   qpc_pipe_five_events qpc_pipe WINDOW_DEPTH=3,OUTPUT_DEPTH=3,EVENTS_PER_RUN=5 - \
   qpc_pipe_pmtu qpc_pipe WITH_PMTU=true,WINDOW_DEPTH=3,OUTPUT_DEPTH=3 - \
   qpc_pipe_window_six qpc_pipe WINDOW_DEPTH=6,OUTPUT_DEPTH=6,EVENTS_PER_RUN=5,QUEUE_PAIRS=1 - \
+  qpc_pipe_six_events qpc_pipe WINDOW_DEPTH=6,OUTPUT_DEPTH=6,EVENTS_PER_RUN=6,QUEUE_PAIRS=1 - \
   qpc_pipe_no_rnr_bump qpc_pipe FIX_RNR_BUMP=false committed.status.differs \
   qpc_pipe_check_any_copy qpc_pipe FIX_CHECK_PREDECESSOR=false oldest.event.in.flight.is.squashed \
   qpc_pipe_issue_in_squash_cycle qpc_pipe HOLD_ISSUE_ON_SQUASH=false older.event.of.the.queue.pair.waits \
