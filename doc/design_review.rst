@@ -292,6 +292,6 @@ The changes made while closing both levels were read against the requirements in
      - serious
      - The bound of 6 and its proof stand in the specification (Window depth). The in-flight count shrinks
        from 5 to 4 bits and holds at most 6 plus 8 queued results.
-     - window-depth comparison (depths 6 and 8 side by side on every slice output port for WINDOW_CYCLES
-       ``clk`` cycles of the testbench's traffic mixes; depth 5 fails), ``qpc_pipe_window_six``, the release
-       testbench unchanged
+     - window-depth comparison (depths 6 and 8 side by side on every slice output port for 1,026,747
+       ``clk`` cycles of six traffic mixes; depth 5 fails), ``qpc_pipe_window_six``, ``qpc_pipe_six_events``,
+       the release-1.0 testbench unchanged

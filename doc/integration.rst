@@ -1,8 +1,8 @@
 boathook-qpc integration notes
 ==============================
 
-``qpc_top`` is the hard block of boathook-qpc, the queue-pair context engine of one NIC port. It measures 341.28 by
-178.2 um in ASAP7 and contains four placed copies of the hardened partition ``qpc_slice`` in a 2 by 2 array around
+``qpc_top`` is the hard block of boathook-qpc, the queue-pair context engine of one NIC port. It measures 338.15 by
+175.23 um in ASAP7 and contains four placed copies of the hardened partition ``qpc_slice`` in a 2 by 2 array around
 an 80 um spine: ``u_slice0`` in the north-west, ``u_slice1`` in the north-east, ``u_slice2`` in the south-east and
 ``u_slice3`` in the south-west, the east pair mirrored. Its function is given in the specification and every port
 and ring register in the interface description.
@@ -115,35 +115,35 @@ Pins
      - Pins, in order along the span
    * - west
      - M4 and M6 in turn
-     - y 94.52 down to 84.11
+     - y 92.36 down to 83.28
      - ``evt_ready``, ``evt_valid``, ``evt_data[127:0]``
    * - west
      - M4 and M6 in turn
-     - y 84.06 down to 83.66
+     - y 83.20 down to 82.83
      - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_op[1:0]``, ``ring_out``
    * - east
      - M4 and M6 in turn
-     - y 94.52 down to 83.66
+     - y 92.36 down to 82.83
      - ``res_ready``, ``res_valid``, ``res_data[127:0]``
    * - south
      - M5
-     - x 131.63 to 209.68
+     - x 130.04 to 208.09
      - ``bus_in_valid``, ``bus_in_data[575:0]``
    * - south
      - M7
-     - x 131.60 to 168.66
+     - x 130.06 to 167.06
      - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[39:0]``
    * - south
      - M7
-     - x 170.64 and 171.66
+     - x 169.10 and 170.06
      - ``clk``, ``rst_n``
    * - north
      - M5
-     - x 131.63 to 209.68
+     - x 130.04 to 208.09
      - ``bus_out_valid``, ``bus_out_data[575:0]``
    * - north
      - M7
-     - x 131.60 to 209.68
+     - x 130.06 to 208.08
      - ``scan_out[39:0]``
 
 Positions are pin centres measured from the south-west corner of the die. Each bus is placed most significant bit
@@ -352,8 +352,8 @@ Below the mesh, M7 straps land on the slices' M6 supply pins (0.288 um straps ev
 top's own grid, with denser M5 to M7 straps over the top's register files.
 
 The IR analysis assumes bumps at a 50 um pitch over the block, the two rails alternating in both directions like a
-checkerboard. The array has 7 columns and 4 rows, 14 bumps a rail, with its first bump (``VDD``) 20.64 um from the
-west edge and 14.1 um from the south edge. Each bump is taken to feed the M9 straps of its rail that lie under its
+checkerboard. The array has 7 columns and 4 rows, 14 bumps a rail, with its first bump (``VDD``) 19.07 um from the
+west edge and 12.61 um from the south edge, centred on the die. Each bump is taken to feed the M9 straps of its rail that lie under its
 16 um pad. The drop at the middle of each slice follows the distance to the nearest bump of its rail (run record
 Top IR drop), so the analysis must be repeated if the chip's bumps fall differently over an instance.
 
@@ -367,8 +367,8 @@ shift run. The register files are counted with at least the specification's 2.0 
 Figures
 -------
 
-The figures below come from run ``release-1.0`` (``runs/runs.csv``): ``make signoff`` of commit df96460, release
-1.0, in a clean checkout, with the project's own checks, and ``make handoff`` after it in the same checkout, which
+The figures below come from run ``release-1.1`` (``runs/runs.csv``): ``make signoff`` of commit 4042fb8, release
+1.1, in a clean checkout, with the project's own checks, and ``make handoff`` after it in the same checkout, which
 passed.
 
 .. list-table::
@@ -378,44 +378,44 @@ passed.
      - ``qpc_slice``
      - ``qpc_top``
    * - setup slack at SS, worst mode
-     - +9.1 ps
-     - +126.6 ps
+     - +17.7 ps
+     - +128.8 ps
    * - hold slack at FF, worst mode
-     - +6.9 ps
-     - +4.3 ps
+     - +7.6 ps
+     - +6.2 ps
    * - flat hierarchy, register to register
      -
-     - setup +120.3 ps at SS, hold +4.3 ps at FF, in every mode
+     - setup +58.0 ps at SS, hold +6.0 ps at FF (functional mode +6.2 ps)
    * - ``clk`` insertion delay, mean at the registers
      -
-     - 434.6 ps SS, 231.5 ps FF
+     - 421.5 ps SS, 225.2 ps FF
    * - ``ring_clk`` insertion delay, mean at the registers
      -
-     - 503.1 ps SS, 258.2 ps FF
+     - 469.7 ps SS, 249.9 ps FF
    * - port skew, port registers against the mean arrival
-     - 35.0 ps
-     - 9.5 ps
+     - 7.0 ps
+     - 7.3 ps
    * - functional skew over the hierarchy at SS
      -
-     - 71.4 ps on ``clk``, 11.5 ps on ``ring_clk``
+     - 40.2 ps on ``clk``, 11.8 ps on ``ring_clk``
    * - shift stagger, closest pair of groups
      -
-     - 914.4 ps at SS, 441.3 ps at FF
+     - 929.0 ps at SS, 454.2 ps at FF
    * - largest shift offset from group 0
      -
-     - 3,961 ps at SS, 1,952 ps at FF
+     - 3,920 ps at SS, 1,934 ps at FF
    * - power at TT, functional and shift (estimate)
      - 70.6 mW and 9.9 mW
-     - 128.8 mW and 19.0 mW, slices at 23.6 and 3.3 mW
+     - 128.4 mW and 18.6 mW, slices at 23.5 and 3.2 mW
    * - static IR drop, functional, ``VDD`` and ``VSS`` (estimate)
-     - 0.30% and 0.26%
-     - 0.78% and 0.84%
+     - 0.25% and 0.25%
+     - 0.96% and 1.21%
    * - static IR drop, shift, ``VDD`` and ``VSS`` (estimate)
-     - 0.04% and 0.03%
-     - 0.15% and 0.15%
+     - 0.03% and 0.03%
+     - 0.18% and 0.19%
    * - hand-off read-back, view against flat, all 1,498 ports
      -
-     - within 9.1 ps at SS (setup), 2.5 ps at FF (hold)
+     - within 10.5 ps at SS (setup), 2.9 ps at FF (hold)
 
 The slack figures include paths through the register files, and the power and IR figures their power, so these
 rest on the typical-only register-file models and are estimates. The worst setup and hold paths of both levels do
@@ -429,10 +429,6 @@ shift), and the top's own register files at their Liberty power plus the specifi
 Open items
 ----------
 
-The block is not signed off. The views are handed over from the release run's databases and will be replaced
-after the following items are closed.
-
-* The top catches 25 of its 30 drawn mutants, one short of the sign-off bar of 85%, after three attempts at better
-  tests. The survivors and the rules that keep a port-level test from each are listed among the open sign-off
-  items. The slice passes its sign-off.
-* The register files are the kit's placeholders, without layout and with typical-only timing (see `Views`_).
+Both levels are signed off, and the views are handed over from the release run's databases. The register files
+are the kit's placeholders, without layout and with typical-only timing (see `Views`_), so the block must be
+closed again when real memories replace them.

@@ -28,26 +28,26 @@ Levels and instances
    * - Partition
      - ``qpc_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 12,718
-     - 17,910
-     - 4,513
+     - 12,075
+     - 17,195
+     - 4,255
      - 10 ``fakeregfile_128x64`` (8 context, 2 replay log)
    * - Top
      - ``qpc_top``
      - one
      - 10,488
-     - 25,369
+     - 24,875
      - 4,893
      - 4 ``fakeregfile_64x64`` (2 event buffer, 2 result buffer)
 
 The slice is hardened once and placed four times. Its one parameter is ``WINDOW_DEPTH``, the number of window
 entries, which is 6 and may be set from 6 to 12. Synthesized cells are counted without buffers and ties, and placed
 cells without fill, decap and tap cells, on the routed layouts of the release run. Placement adds the scan swap, the
-clock trees, hold buffers (about 2,500 in a slice and 3,700 in the top) and repair buffers, so a slice grows by
-about 5,200 cells and the top by about 14,900.
+clock trees, hold buffers (about 2,500 in a slice and 3,500 in the top) and repair buffers, so a slice grows by
+about 5,100 cells and the top by about 14,400.
 
-The planned size of the block is therefore about 18,000 placed cells a slice and 25,000 in the top, 97,000 in all
-(4 x 17,910 + 25,369 = 97,009), with 44 macros. The requirement's estimate was 22,000 a slice and 14,000 in the top,
+The planned size of the block is therefore about 17,000 placed cells a slice and 25,000 in the top, 94,000 in all
+(4 x 17,195 + 24,875 = 93,655), with 44 macros. The requirement's estimate was 22,000 a slice and 14,000 in the top,
 102,000 in all. The slices came out smaller, because both the flop count and the cells per flop are below the
 estimate, and the top larger, because placement nearly triples its synthesized netlist.
 
@@ -914,15 +914,15 @@ its east edge, which faces the spine.
    * - Content
      - Count
      - Area (um2)
-   * - cells with scan flops (depth 8)
-     - 12,945
-     - 2,478
+   * - cells with scan flops (depth 6)
+     - 12,312
+     - 2,344
    * - ``fakeregfile_128x64`` (8.36 by 33.6 um)
      - 10
      - 2,809
    * - total
      -
-     - 5,287
+     - 5,153
 
 .. list-table::
    :header-rows: 1
@@ -930,28 +930,28 @@ its east edge, which faces the spine.
    * - Slice as built
      - Value
    * - core
-     - 126.2 by 78.8 um
+     - 124.7 by 78.0 um
    * - die (1.08 um margin)
-     - 128.4 by 81.0 um, 1.58:1
+     - 126.9 by 80.2 um, 1.58:1
    * - utilization at floorplan
-     - 53.1%
+     - 52.9%
    * - middle band between the macro rows
-     - 11.6 um
+     - 10.8 um
 
 The macros stand in two rows of five columns along the north and south edges. Each
 column holds one pair, the low half along the south edge and the high half along the north edge. The four context
 banks are the western columns (bank 0 furthest west) and the replay log is the column nearest the port. Every macro
 has its pins toward the east, turned MY, and a channel of about 10 um beside each column holds the interface flops
-of both its macros. The two rows take 67.2 um of the 78.8 um core height. The window, F2 and bank mux fill the
+of both its macros. The two rows take 67.2 um of the 78.0 um core height. The window, F2 and bank mux fill the
 middle band and the region east of the rows, and the input FIFO, output queue and ring node sit by the port.
 
 Top
 ~~~
 
-The top die is 341.3 by 178.2 um. It is derived from the slice abstract: two slices and the spine side by side, and
+The top die is 338.1 by 175.2 um. It is derived from the slice abstract: two slices and the spine side by side, and
 two slices and a channel one above the other, snapped to the macro grid. The slices form a 2 by 2 array around a
 vertical spine 80 um wide. The west slices are placed R0 and the east slices MY, so all four ports face the spine. A
-horizontal channel 11.88 um wide runs between the north and south slices on each side and carries the event ports to
+horizontal channel 10.53 um wide runs between the north and south slices on each side and carries the event ports to
 the west and the result ports to the east. The spine holds the bus stages, the event buffer by the west channel,
 dispatch, the landing FIFOs, the merge, the result buffer by the east channel, and the clock muxes and delay lines
 beside each slice's clock pins. The top routes signals on M1 to M7. M8 and M9 carry only power.

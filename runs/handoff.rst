@@ -64,33 +64,36 @@ by that arrival before it is compared, and must then lie within 15 ps of the fla
 .. list-table::
    :header-rows: 1
 
-   * - figure (run ``release-1.0``)
+   * - figure (run ``release-1.1``)
      - SS setup
      - FF hold
    * - ports compared, in the view on the same clock
      - 1498 of 1498
      - 1498 of 1498
    * - ``clk`` at the reference register, ps
-     - 467.9 late (mean of all registers 434.6)
-     - 214.6 early (mean 231.5)
+     - 454.6 late (mean of all registers 421.5)
+     - 208.3 early (mean 225.2)
    * - view less flat at the 750 inputs, ps
-     - -2.9 to +2.3
-     - -2.4 to +2.3
+     - -1.2 to +2.5
+     - -2.4 to +1.0
    * - view less flat at the 748 outputs, ps
-     - -9.1 to -2.4
-     - +0.3 to +2.5
+     - -10.5 to -2.0
+     - +1.5 to +2.9
    * - worst slack of the flat reading, sign-off's
-     - 126.7 ps, 126.7 ps
-     - 4.3 ps, 4.3 ps
+     - 129.7 ps, 129.7 ps
+     - 6.2 ps, 6.2 ps
    * - output ports of sign-off's report more than 1 ps from the flat reading
      - 0 of 748
      - 0 of 748
    * - LEF pins and size against the DEF
-     - 1507 and 341.28 by 178.2 um, equal
+     - 1507 and 338.148 by 175.23 um, equal
      -
 
-The two outputs that the core reset also reaches through gates, ``evt_ready`` and ``res_valid``, are the ones 9
-ps apart. Before the comparison used the reference register's arrival, it moved the view by the mean arrival, and
+In run ``release-1.0`` the same figures were -2.9 to +2.3 and -9.1 to -2.4 ps at SS, -2.4 to +2.3 and +0.3 to +2.5
+ps at FF, with flat worst slacks of 126.7 and 4.3 ps equal to sign-off's.
+
+The two outputs that the core reset also reaches through gates, ``evt_ready`` and ``res_valid``, are the ones
+about 10 ps apart. Before the comparison used the reference register's arrival, it moved the view by the mean arrival, and
 the derate between the mean and the late or early arrival (32.3 ps at SS, 16.3 ps at FF) stood in every port's
 difference, with opposite signs at inputs and outputs.
 
@@ -129,10 +132,11 @@ takes the slice's GDS from the top's, whose ``qpc_slice`` cells the GDS check fo
      - 5 min 16 s
      - 134 MB for the slice, 299 MB for the top, 10 PASS (try run)
 
-The check fails on ``tests/cases/checks_handoff/qpc_top.lef``, an abstract of six pins on a die 5.4 um lower::
+The check fails on ``tests/cases/checks_handoff/qpc_top.lef``, an abstract of six pins on a die of another size
+(as in run ``release-1.1``)::
 
     FAIL handoff: qpc_top has 6 pins, the DEF 1507, missing bus_in_data[0]
-    FAIL handoff: qpc_top is 341.280 by 172.800 um, the DEF's qpc_top 341.280 by 178.200 um
+    FAIL handoff: qpc_top is 341.280 by 172.800 um, the DEF's qpc_top 338.148 by 175.230 um
 
 It also failed at every port with the slow view read as the fast one (inputs -158.7 to -66.8 ps, outputs +233.1
 to +396.4 ps from flat), and at the four ring ports with the view written with ``test_mode`` free. On the build as
@@ -167,24 +171,28 @@ Not compared
 Release run
 -----------
 
-In run ``release-1.0`` (``runs/runs.csv``) ``make signoff`` of commit df96460 ran in a clean checkout with an empty
-``build/`` and ended with exit status 0 after 1 h 37 min. ``make handoff`` followed in the same checkout at its
-first attempt and passed after 4 min 11 s. It wrote every view (134 MB for the slice, 301 MB for the top) and gave
+In run ``release-1.1`` (``runs/runs.csv``) ``make signoff`` of commit 4042fb8 ran in a clean checkout with an empty
+``build/`` and ended with exit status 0 after 1 h 8 min. ``make handoff`` followed in the same checkout at its
+first attempt and passed after 2 min 28 s. It wrote every view (128 MB for the slice, 294 MB for the top) and gave
 the figures in the table above::
 
     PASS handoff: qpc_top has 1507 pins, the DEF 1507
-    PASS handoff: qpc_top is 341.280 by 178.200 um, the DEF's qpc_top 341.280 by 178.200 um
+    PASS handoff: qpc_top is 338.148 by 175.230 um, the DEF's qpc_top 338.148 by 175.230 um
     PASS handoff SS setup: 1498 ports timed flat, 0 timed otherwise in the view
     PASS handoff SS setup: 1498 ports of the view within 15 ps of the flat slack
-    PASS handoff SS setup: flat worst slack 126.7 ps, sign-off's 126.7 ps
+    PASS handoff SS setup: flat worst slack 129.7 ps, sign-off's 129.7 ps
     PASS handoff SS setup: 748 output ports of sign-off, 0 apart by 1 ps or more in the flat reading
     PASS handoff FF hold: 1498 ports timed flat, 0 timed otherwise in the view
     PASS handoff FF hold: 1498 ports of the view within 15 ps of the flat slack
-    PASS handoff FF hold: flat worst slack 4.3 ps, sign-off's 4.3 ps
+    PASS handoff FF hold: flat worst slack 6.2 ps, sign-off's 6.2 ps
     PASS handoff FF hold: 748 output ports of sign-off, 0 apart by 1 ps or more in the flat reading
 
 Earlier release runs
 --------------------
+
+In run ``release-1.0`` ``make signoff`` of commit df96460 ran in a clean checkout and ended with exit status 0 after
+1 h 37 min. ``make handoff`` followed in the same checkout at its first attempt and passed after 4 min 11 s, with
+flat worst slacks of 126.7 and 4.3 ps, equal to sign-off's.
 
 In run ``release-305401c`` ``make handoff`` ran after ``make signoff`` of commit 305401c in the same clean checkout.
 That sign-off gave the same figures as ``release-1.0``. The hand-off wrote every view and stopped at the read-back on

@@ -1,9 +1,8 @@
 Project checks on the routed levels
 ===================================
 
-``make checks`` ran in run ``release-1.0`` (``runs/runs.csv``), the ``make signoff`` of a clean checkout, on the
-final netlists and parasitics of both levels: the layouts with the clock muxes built in their wrapper, each slice's
-``ring_clk`` pin balanced against its ``clk`` pin in the test modes, and the ECO stage on each routed database. Each
+``make checks`` ran in run ``release-1.1`` (``runs/runs.csv``), the ``make signoff`` of a clean checkout, on the
+final netlists and parasitics of both levels at window depth 6, after the ECO stage on each routed database. Each
 check was first seen to fail on its bad input in ``tests/cases`` (``make check-fail-cases``). Every check passes.
 
 Flat timing
@@ -21,36 +20,48 @@ path, and every mode is timed at SS and FF, one corner a session. Register-to-re
      - hold SS
      - hold FF
    * - func
-     - +120.3
-     - +325.5
-     - +17.9
-     - +4.3
+     - +58.0
+     - +344.6
+     - +22.3
+     - +6.2
    * - shift
-     - +4,847.1
-     - +4,908.7
-     - +17.9
-     - +4.3
+     - +4,865.1
+     - +4,914.0
+     - +22.3
+     - +6.0
    * - capture
-     - +120.3
-     - +325.5
-     - +17.9
-     - +4.3
+     - +58.0
+     - +344.6
+     - +22.3
+     - +6.0
 
-The worst hold in every mode is a top path from the payload bus's first stage into the dispatch register of a slice
-(``u_bus_stage1.out_data[404]`` to ``u_dispatch.g_slice[2].data[6]``), which the top's sign-off reports at the same
-+4.3 ps. The worst hop between a slice's two clock trees in shift mode at FF is +7.8 ps, from the ``clk`` tree to the
-``ring_clk`` tree in ``u_slice0``::
+The worst hold in functional mode is a top path from the payload bus's first stage into the dispatch register of a
+slice (``u_bus_stage1.out_data[545]`` to ``u_dispatch.g_slice[3].data[2]``), which the top's sign-off reports at the
+same +6.2 ps. In shift and capture mode the worst is a hop between a slice's two clock trees, from the ``clk`` tree
+to the ``ring_clk`` tree in ``u_slice1``::
 
-    Startpoint: u_slice0/u_ring_node.snapshot[18]$_SDFFE_PP0P_
-    Endpoint: u_slice0/u_ring_node.shadows[97]$_DFFE_PP_
-                          726.1  726.1   clock network delay (propagated)
-                                 785.5   data arrival time
-                          864.0  864.0   clock network delay (propagated)
-                         -102.9  769.2   clock reconvergence pessimism
-                            8.6  777.8   library hold time
-                                   7.8   slack (MET)
+    Startpoint: u_slice1/u_ring_node.snapshot[141]$_SDFFE_PP0P_
+    Endpoint: u_slice1/u_ring_node.shadows[141]$_DFFE_PP_
+                         1191.5 1191.5   clock network delay (propagated)
+                                1248.2   data arrival time
+                         1410.2 1410.2   clock network delay (propagated)
+                         -184.3 1233.9   clock reconvergence pessimism
+                            8.3 1242.2   library hold time
+                                   6.0   slack (MET)
 
-On the layouts of the previous release run (commit feadf75), shift and capture missed hold by 6.7 ps at FF and 3.7
+Release 1.0 gave setup +120.3 ps at SS and hold +4.3 ps at FF in every mode. Setup now follows the slice's
+read-step path (``runs/functional_paths.rst``).
+
+Window-depth comparison
+-----------------------
+
+``make check-window-depth`` runs a slice of depth 6 beside one of depth 8 on the same inputs and compares every
+output port on every cycle of its clock, over six traffic phases of about 171,000 ``clk`` cycles each
+(``runs/release_1_1.rst``). Depth 6 equals depth 8 over 1,026,747 cycles and 502,962 events, and every result
+matches the testbench's own model of the specification. Its bad case runs depth 5, which differs on ``evt_credit``
+at cycle 165. The build and run take under 10 s.
+
+On the layouts of run ``release-feadf75``, shift and capture missed hold by 6.7 ps at FF and 3.7
 ps at SS, on scan hops inside ``u_slice2`` and ``u_slice3`` from a ring node flop on the slice's ``ring_clk`` tree
 to one on its ``clk`` tree::
 
@@ -115,7 +126,7 @@ Scan shift and four-state simulation
 ------------------------------------
 
 A random pattern was flushed through every chain of the routed netlists with the kit's cell models: the slice's 8
-chains (564 to 565 flops) and the top's 40 (566 to 604 flops), each output equal to its input delayed by the
+chains (531 to 532 flops) and the top's 40 (533 to 604 flops), each output equal to its input delayed by the
 chain's length and inverted as the chain list says. The four-state run of the top's RTL left no control output
 unknown in 358 cycles after reset, with 33 results returned.
 
@@ -128,19 +139,21 @@ Clocks and layout targets
    * - target
      - figure
    * - shift stagger, closest pair of groups
-     - 914.4 ps at SS, 441.3 ps at FF (at least 400)
+     - 929.0 ps at SS, 454.2 ps at FF (at least 400)
    * - largest shift offset
-     - 3,961.8 ps at SS, 1,952.3 ps at FF (under 5,000)
+     - 3,920.1 ps at SS, 1,934.3 ps at FF (under 5,000)
    * - functional skew over the hierarchy
-     - 71.4 ps on ``clk`` (21,359 flops) and 11.5 ps on ``ring_clk`` (1,590 flops) at SS; 33.2 and 7.6 ps at FF
+     - 40.2 ps on ``clk`` (20,323 flops) and 11.8 ps on ``ring_clk`` (1,590 flops) at SS; 26.0 and 7.2 ps at FF
    * - SLVT share
-     - slice 2.1% of 17,910 cells, top 5.4% of 25,369, hierarchy 3.0% of 97,009
+     - slice 1.8% of 17,195 cells, top 5.4% of 24,875, hierarchy 2.7% of 93,655
    * - hold buffers
-     - slice 6.8% (2,538 buffers), top 8.1% (3,724), hierarchy 7.1% of cell area
+     - slice 7.1% (2,477 buffers), top 7.6% (3,517), hierarchy 7.2% of cell area
    * - slice outline and starting utilization
-     - 128.47 x 81.00 um (1.586), 53.1%
+     - 126.90 x 80.19 um (1.582), 52.9%
    * - top channels
-     - 11.88 um on both sides
+     - 10.53 um on both sides
+   * - bump array against the floorplan's die (``make signoff-top``)
+     - 28 bumps for 338.15 x 175.23 um, power files current
 
 The clock check used to read the 1,590 ring flops as reached by both ``clk`` and ``ring_clk`` in functional mode.
 It took a clock's flops from the timer's register search, which follows the clock network without case analysis

@@ -119,5 +119,11 @@ With the slices at the specification's figures, the worst nodes move from the sl
 top, beside the result buffer's register files, which still count at 6.2 mW each. The grid is unchanged.
 
 The whole sign-off run ``release-1.0``, on the final layout with each slice's ``ring_clk`` pin balanced in the test
-modes, read 0.78% on VDD and 0.84% on VSS at 128.8 mW, and 0.15% on both rails in shift at 19.0 mW. Its figures are
-in the README.
+modes, read 0.78% on VDD and 0.84% on VSS at 128.8 mW, and 0.15% on both rails in shift at 19.0 mW.
+
+Release 1.1 shrinks the die to 338.15 by 175.23 um. ``signoff/power/bumps.py`` now reads the die from the top's
+floorplan and centres the array on it, still 7 by 4 bumps, and a slice counts at 23.5 mW (3.50 mW of logic). Run
+``release-1.1`` read 0.96% on VDD and 1.21% on VSS at 128.4 mW, and 0.18% and 0.19% in shift at 18.6 mW. The worst
+node is now the root buffer of the core clock tree in the spine, at (149.1, 69.1). The feed points near it stand
+within 5 um of where they stood, so the rise follows the new placement of the spine's cells around the clock root
+(``runs/release_1_1.rst``). The README gives the current figures.

@@ -37,3 +37,7 @@ release-305401c,qpc_slice,GDS,9.1,0,6.9,,0,10406,"make signoff of 305401c from a
 release-305401c,qpc_top,GDS,126.6,0,4.3,,0,60816,"make signoff of 305401c from a clean checkout, exit 0: SIGNOFF OPEN on mutants (25/30); IR 0.78% VDD, 0.84% VSS at 128.8 mW, shift 0.15%, 0.15%; 25369 placed cells, 3724 hold buffers (8.1%); flat hold +4.3 ps at FF in every mode; make handoff passed after the read-back fix of 1858feb"
 release-1.0,qpc_slice,GDS,9.1,0,6.9,,0,10406,"make signoff of df96460 (release 1.0) from a clean checkout, exit 0 after 1 h 37 min for both levels: SIGNOFF PASS; mutants 26/30; IR 0.30% VDD, 0.26% VSS, shift 0.04%; 17910 placed cells, 2538 hold buffers (6.8%); figures equal to release-305401c's (runs/signoff.csv)"
 release-1.0,qpc_top,GDS,126.6,0,4.3,,0,60816,"make signoff of df96460 (release 1.0) from a clean checkout, exit 0: SIGNOFF OPEN on mutants (25/30); IR 0.78% VDD, 0.84% VSS at 128.8 mW, shift 0.15%, 0.15%; 25369 placed cells, 3724 hold buffers (8.1%); every own check passed, flat hold +4.3 ps at FF in every mode; make handoff in the same checkout passed at its first attempt in 4 min 11 s; figures equal to release-305401c's"
+depth6-dev,qpc_slice,GDS,17.7,0,7.6,,0,10176,"development build of the WINDOW_DEPTH 6 RTL, build inputs as in 4042fb8: SIGNOFF PASS after the chain-end crossing entry (first run failed crossings on chains 2 and 5 ending on ring flops, and record); mutants 27/30; functional worst +57.9 ps (R1 read step), forwarding loop +65.1 ps; IR 0.25% VDD, 0.25% VSS, shift 0.03%; 17195 placed cells, 2477 hold buffers (7.1%); 12312 synthesized cells"
+depth6-dev,qpc_top,GDS,128.8,0,6.2,,0,59254,"development build of the WINDOW_DEPTH 6 RTL, build inputs as in 4042fb8: SIGNOFF PASS, mutants 26/30; IR 0.96% VDD, 1.21% VSS at 128.4 mW, shift 0.18%, 0.19%; 24875 placed cells, 3517 hold buffers (7.6%); die 338.15 x 175.23 um, channels 10.53 um; make checks passed (flat setup +58.0 ps at SS, hold +6.0 ps at FF)"
+release-1.1,qpc_slice,GDS,17.7,0,7.6,,0,10176,"make signoff of 4042fb8 (release 1.1, WINDOW_DEPTH 6) from a clean checkout, exit 0 after 1 h 8 min for both levels: SIGNOFF PASS; mutants 27/30; functional worst +57.9 ps, forwarding loop +65.1 ps; IR 0.25% VDD, 0.25% VSS, shift 0.03%; 17195 placed cells, 2477 hold buffers (7.1%); figures equal to depth6-dev's (runs/signoff.csv)"
+release-1.1,qpc_top,GDS,128.8,0,6.2,,0,59254,"make signoff of 4042fb8 (release 1.1) from a clean checkout, exit 0: SIGNOFF PASS (30 passed), mutants 26/30; IR 0.96% VDD, 1.21% VSS at 128.4 mW, shift 0.18%, 0.19%; 24875 placed cells, 3517 hold buffers (7.6%); every own check passed, flat setup +58.0 ps at SS, hold +6.0 ps at FF; make handoff passed in 2 min 28 s, make equiv-top and make check-fail-cases (9 cases) passed in the same checkout"
