@@ -323,10 +323,15 @@ Slice credits
 ~~~~~~~~~~~~~
 
 The top sends an event to a slice (``evt_valid`` high for one cycle) only when it holds an event credit for that
-slice. It starts with none. After a reset sweep the slice returns 6 credits with 6 ``evt_credit`` pulses, one per
-cycle, and afterwards one pulse on the edge after each event issues from its input FIFO, an event that passes the
-empty FIFO included. The top must send no event until all 6 credits have returned, because a credit returned for an
-issue in one of those 6 cycles merges with the sweep's pulse and is lost. The slice sends a result only when it
+slice. It starts with none. After a reset sweep the slice returns its 6 initial credits with 6 ``evt_credit``
+pulses, and one pulse on the edge after each event issues from its input FIFO, an event that passes the empty FIFO
+included. An initial credit waits in every cycle in which an event waits to issue (an event in the input FIFO, or
+one in the port register), so an initial credit and an issue never share an edge. Every credit therefore comes back
+exactly once, whatever the sender's timing, and a credit can be spent on the edge after its pulse arrives, also
+while initial credits are still due. With no event sent before the last initial credit, the 6 pulses come on 6
+consecutive cycles. In release 1.1 the initial credits came on 6 fixed cycles, and a credit returned for an issue
+in one of them merged with that cycle's pulse and was lost, so the top sent nothing until all 6 had returned. The
+top still waits for all 6 (``evt_ready``). The slice sends a result only when it
 holds a result credit. Its result credit counter is cleared by reset and counts every ``res_credit`` pulse, those
 that arrive during the sweep included. The top sends 4 ``res_credit`` pulses, one per cycle, from the first cycle
 after reset, then one for each result that leaves the slice's landing FIFO. A result credit can be spent in the

@@ -1,0 +1,34 @@
+--- a/rtl/slice/qpc_slice.sv
++++ b/rtl/slice/qpc_slice.sv
+@@ -133,6 +133,7 @@
+   ) u_reset_sweep (
+     .clk            (clk),
+     .rst_n          (reset_n),
++    .event_waiting  (head_valid),
+     .sweep_active   (sweep_active),
+     .sweep_row      (sweep_row),
+     .credit_release (credit_release)
+--- a/rtl/slice/qpc_slice_reset_sweep.sv
++++ b/rtl/slice/qpc_slice_reset_sweep.sv
+@@ -3,6 +3,7 @@
+ ) (
+   input  logic       clk,
+   input  logic       rst_n,
++  input  logic       event_waiting,
+   output logic       sweep_active,
+   output logic [6:0] sweep_row,
+   output logic       credit_release
+@@ -13,10 +14,12 @@
+   logic [7:0] step;
+ 
+   // 128 rows of zeros, then one event credit a cycle
++  // a release waits while an event waits to issue, because that issue returns its own credit on the same
++  // edge and the two would leave as one pulse
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       step <= '0;
+-    end else if (step != LAST_STEP) begin
++    end else if (step != LAST_STEP && !(step[7] && event_waiting)) begin
+       step <= step + 8'd1;
+     end
+   end
