@@ -10,10 +10,15 @@ HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 # layout stage.
 built = $(abspath $(1))
 
+# release 1.2: the ECO'd slice in release 1.1's top, as their ECO configurations signed them off
+handoff_run = $(1)_eco1
+handoff_final = build/$(1)_eco1/final
+handoff_odb = $(if $(filter qpc_slice,$(1)),$(eco1_slice_results),$(call eco_results,$(1)))/6_final.odb
+
 # corners of the views against sign-off's extractions
 signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(subst _SS_,_TT_,$(SLOW_LIBS))))
-slice_view = $(if $(filter typical,$(1)),build/qpc_top/slice_views/qpc_slice_typical.lib,build/qpc_slice/views/qpc_slice_$(1).lib)
+slice_view = $(ECO1_SLICE)/views/qpc_slice_$(1).lib
 
 # Sign-off must have judged the layout and the constraints at hand: each of them that a run lists
 # is compared with its digest there.
@@ -36,40 +41,40 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/SHA256SUMS)
 
 define handoff_level
 # both workloads' sign-off runs, rewritten only when their verdicts change
-$(HANDOFF_DIR)/$(1)/signoff.txt: $$(call built,$(HANDOFF_SIGNOFF)/$(1)/report.json $(HANDOFF_SIGNOFF)/$(1)_shift/report.json build/$(1)/final/$(1).def) FORCE
+$(HANDOFF_DIR)/$(1)/signoff.txt: $$(call built,$(HANDOFF_SIGNOFF)/$$(call handoff_run,$(1))/report.json $(HANDOFF_SIGNOFF)/$$(call handoff_run,$(1))_shift/report.json $$(call handoff_final,$(1))/$(1).def) FORCE
 	@mkdir -p $$(@D)
-	@$$(call signoff_judged,$(HANDOFF_SIGNOFF)/$(1)/report.json,build/$(1)/final/) > $$@.new
-	@$$(call signoff_judged,$(HANDOFF_SIGNOFF)/$(1)_shift/report.json,build/$(1)/final/) >> $$@.new
+	@$$(call signoff_judged,$(HANDOFF_SIGNOFF)/$$(call handoff_run,$(1))/report.json,$$(call handoff_final,$(1))/) > $$@.new
+	@$$(call signoff_judged,$(HANDOFF_SIGNOFF)/$$(call handoff_run,$(1))_shift/report.json,$$(call handoff_final,$(1))/) >> $$@.new
 	@cat $$@.new; if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(HANDOFF_DIR)/$(1)/$(1).v: $$(call built,build/$(1)/final/$(1).v) $(HANDOFF_DIR)/$(1)/signoff.txt
+$(HANDOFF_DIR)/$(1)/$(1).v: $$(call built,$$(call handoff_final,$(1))/$(1).v) $(HANDOFF_DIR)/$(1)/signoff.txt
 	cp $$< $$@
 
 # each chain's length, inversions and ends, as the layout wrote them beside the final netlist
-$(HANDOFF_DIR)/$(1)/$(1).scan_chains.txt: $$(call built,build/$(1)/final/scan_chains.txt) $(HANDOFF_DIR)/$(1)/signoff.txt
+$(HANDOFF_DIR)/$(1)/$(1).scan_chains.txt: $$(call built,$$(call handoff_final,$(1))/scan_chains.txt) $(HANDOFF_DIR)/$(1)/signoff.txt
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_slow.spef: $$(call built,$(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef) $(HANDOFF_DIR)/$(1)/signoff.txt
+$(HANDOFF_DIR)/$(1)/$(1)_slow.spef: $$(call built,$(HANDOFF_SIGNOFF)/$$(call handoff_run,$(1))/parasitics/SS.spef) $(HANDOFF_DIR)/$(1)/signoff.txt
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_fast.spef: $$(call built,$(HANDOFF_SIGNOFF)/$(1)/parasitics/FF.spef) $(HANDOFF_DIR)/$(1)/signoff.txt
+$(HANDOFF_DIR)/$(1)/$(1)_fast.spef: $$(call built,$(HANDOFF_SIGNOFF)/$$(call handoff_run,$(1))/parasitics/FF.spef) $(HANDOFF_DIR)/$(1)/signoff.txt
 	cp $$< $$@
 
 # each mode's constraints as the timer reads them on the final database, at the slow corner
 $(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $$(wildcard constraints/*.sdc) flow/common/resolve_sdc.tcl $(HANDOFF_DIR)/$(1)/signoff.txt
 	@mkdir -p $(HANDOFF_LOGS)
-	ODB=$$(call eco_results,$(1))/6_final.odb SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef SDC=$$< OUT=$$@ \
+	ODB=$$(call handoff_odb,$(1)) SPEF=$(HANDOFF_SIGNOFF)/$$(call handoff_run,$(1))/parasitics/SS.spef SDC=$$< OUT=$$@ \
 	  LIBS="$(SLOW_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib $(if $(filter qpc_top,$(1)),$$(call slice_view,slow))" \
 	  $(LAYPNR) -exit -no_splash flow/common/resolve_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$$*_sdc.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$$*_sdc.log; rm -f $$@; exit 1; }
 	! grep -n 'signoff\|at_mean_arrival' $$@
 
 # static IR drop of the functional and the shift workload
-$(HANDOFF_DIR)/$(1)/ir/func/%: $$(call built,$(HANDOFF_SIGNOFF)/$(1)/ir/%) $(HANDOFF_DIR)/$(1)/signoff.txt
+$(HANDOFF_DIR)/$(1)/ir/func/%: $$(call built,$(HANDOFF_SIGNOFF)/$$(call handoff_run,$(1))/ir/%) $(HANDOFF_DIR)/$(1)/signoff.txt
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/ir/shift/%: $$(call built,$(HANDOFF_SIGNOFF)/$(1)_shift/ir/%) $(HANDOFF_DIR)/$(1)/signoff.txt
+$(HANDOFF_DIR)/$(1)/ir/shift/%: $$(call built,$(HANDOFF_SIGNOFF)/$$(call handoff_run,$(1))_shift/ir/%) $(HANDOFF_DIR)/$(1)/signoff.txt
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -80,38 +85,38 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # slice: layout and views as built, no view older than the layout
-$(HANDOFF_DIR)/qpc_slice/qpc_slice.gds: $(call built,build/qpc_slice/final/qpc_slice.gds) $(HANDOFF_DIR)/qpc_slice/signoff.txt
+$(HANDOFF_DIR)/qpc_slice/qpc_slice.gds: $(call built,$(ECO1_SLICE)/final/qpc_slice.gds) $(HANDOFF_DIR)/qpc_slice/signoff.txt
 	cp $< $@
 
-$(HANDOFF_DIR)/qpc_slice/qpc_slice.lef: $(call built,build/qpc_slice/views/qpc_slice.lef build/qpc_slice/final/qpc_slice.gds) $(HANDOFF_DIR)/qpc_slice/signoff.txt
-	test $< -nt build/qpc_slice/final/qpc_slice.gds || { echo "$< is older than the slice's layout"; exit 1; }
+$(HANDOFF_DIR)/qpc_slice/qpc_slice.lef: $(call built,$(ECO1_SLICE)/views/qpc_slice.lef $(ECO1_SLICE)/final/qpc_slice.gds) $(HANDOFF_DIR)/qpc_slice/signoff.txt
+	test $< -nt $(ECO1_SLICE)/final/qpc_slice.gds || { echo "$< is older than the slice's layout"; exit 1; }
 	cp $< $@
 
-$(HANDOFF_DIR)/qpc_slice/qpc_slice_%.lib: $(call built,$(call slice_view,slow) $(call slice_view,typical) $(call slice_view,fast) build/qpc_slice/final/qpc_slice.gds) $(HANDOFF_DIR)/qpc_slice/signoff.txt
-	test $(call slice_view,$*) -nt build/qpc_slice/final/qpc_slice.gds || { echo "$(call slice_view,$*) is older than the slice's layout"; exit 1; }
+$(HANDOFF_DIR)/qpc_slice/qpc_slice_%.lib: $(call built,$(call slice_view,slow) $(call slice_view,typical) $(call slice_view,fast) $(ECO1_SLICE)/final/qpc_slice.gds) $(HANDOFF_DIR)/qpc_slice/signoff.txt
+	test $(call slice_view,$*) -nt $(ECO1_SLICE)/final/qpc_slice.gds || { echo "$(call slice_view,$*) is older than the slice's layout"; exit 1; }
 	cp $(call slice_view,$*) $@
 
 # top: GDS holding the slice, abstract, and Liberty a corner with the slices by their own views
 top_odb = $(call eco_results,qpc_top)/6_final.odb
-top_spefs = $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/qpc_top/parasitics/$(corner).spef)
+top_spefs = $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/qpc_top_eco1/parasitics/$(corner).spef)
 
-$(HANDOFF_DIR)/qpc_top/qpc_top.gds: $(call built,build/qpc_top/final/qpc_top.gds build/qpc_slice/final/qpc_slice.gds) flow/common/merge_gds.py $(HANDOFF_DIR)/qpc_top/signoff.txt
+$(HANDOFF_DIR)/qpc_top/qpc_top.gds: $(call built,$(ECO1_TOP)/final/qpc_top.gds $(ECO1_SLICE)/final/qpc_slice.gds) flow/common/merge_gds.py $(HANDOFF_DIR)/qpc_top/signoff.txt
 	@mkdir -p $(HANDOFF_LOGS)
-	klayout -b -r flow/common/merge_gds.py -rd top=build/qpc_top/final/qpc_top.gds -rd block=build/qpc_slice/final/qpc_slice.gds \
+	klayout -b -r flow/common/merge_gds.py -rd top=$(ECO1_TOP)/final/qpc_top.gds -rd block=$(ECO1_SLICE)/final/qpc_slice.gds \
 	  -rd out=$@ > $(HANDOFF_LOGS)/qpc_top_gds.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/qpc_top_gds.log; rm -f $@; exit 1; }
 	cat $(HANDOFF_LOGS)/qpc_top_gds.log
 
 # the abstract's supply pins are the whole M9 straps, where the bumps land
-$(HANDOFF_DIR)/qpc_top/qpc_top.lef: $(call built,$(top_odb) build/qpc_top/final/qpc_top.def) tools/abstract.tcl flow/common/abstract_supply.py $(HANDOFF_DIR)/qpc_top/signoff.txt
+$(HANDOFF_DIR)/qpc_top/qpc_top.lef: $(call built,$(top_odb) $(ECO1_TOP)/final/qpc_top.def) tools/abstract.tcl flow/common/abstract_supply.py $(HANDOFF_DIR)/qpc_top/signoff.txt
 	@mkdir -p $(HANDOFF_LOGS)
 	ODB=$(top_odb) LEF=$(HANDOFF_LOGS)/qpc_top_edges.lef $(LAYPNR) -exit -no_splash tools/abstract.tcl > $(HANDOFF_LOGS)/qpc_top_lef.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/qpc_top_lef.log; exit 1; }
-	python3 flow/common/abstract_supply.py build/qpc_top/final/qpc_top.def $(HANDOFF_LOGS)/qpc_top_edges.lef $@
+	python3 flow/common/abstract_supply.py $(ECO1_TOP)/final/qpc_top.def $(HANDOFF_LOGS)/qpc_top_edges.lef $@
 
 $(HANDOFF_DIR)/qpc_top/qpc_top_%.lib: $(call built,$(top_odb) $(top_spefs) $(call slice_view,slow) $(call slice_view,typical) $(call slice_view,fast)) \
   flow/qpc_top/views.tcl flow/qpc_top/views.sdc $(HANDOFF_DIR)/qpc_top/signoff.txt
 	@mkdir -p $(HANDOFF_LOGS)
 	TIMING_VIEWS=1 ODB=$(top_odb) CORNER=$* LIBS="$(call corner_libs,$*) $(LIB_DIR)/fakeregfile_64x64.lib $(call slice_view,$*)" \
-	  SDC=flow/qpc_top/views.sdc SPEF=$(HANDOFF_SIGNOFF)/qpc_top/parasitics/$(call signoff_corner,$*).spef LIB=$@ \
+	  SDC=flow/qpc_top/views.sdc SPEF=$(HANDOFF_SIGNOFF)/qpc_top_eco1/parasitics/$(call signoff_corner,$*).spef LIB=$@ \
 	  $(LAYPNR) -exit -no_splash flow/qpc_top/views.tcl > $(HANDOFF_LOGS)/qpc_top_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/qpc_top_$*.log; rm -f $@; exit 1; }
