@@ -1,16 +1,25 @@
 """Gate-level patch that takes the changed registers' cones from a resynthesized netlist into a routed one.
 
-The cone of each changed register's D pin is traced back to register outputs in the new netlist. Registers
-keep their names between the two netlists, while gates and nets do not, so the cone is copied gate by gate
-with its inputs tied to the routed netlist's register outputs. A copied gate whose kind and input nets equal
-those of a gate already in the routed netlist is not copied, and that gate's output is used instead. Buffers
-are taken out of the cone, since the routed netlist is buffered again where the new loads need it. Gates of
-the old cones that drive nothing once the registers are reconnected are removed.
+The cone of each changed register's D pin is traced back in the new netlist. Registers keep their names
+between the two netlists, while gates and nets do not. Both netlists are therefore simulated with the same
+random values on every register output, macro output and input port, and the trace stops at any net whose
+values equal those of a net of the routed netlist, which is used instead (through a new inverter where only
+its complement exists). The rest of the cone is copied gate by gate. A copied gate whose kind and input nets
+equal those of a gate already in the routed netlist is not copied either. Buffers are taken out of the cone,
+since the routed netlist is buffered again where the new loads need it. Gates of the old cones that drive
+nothing once the registers are reconnected are removed. The random values only choose where the trace stops:
+the equivalence of the final netlist with the new one is proved at sign-off.
 """
 
 import argparse
+import gzip
+import hashlib
+import random
 import re
 import sys
+
+PATTERNS = 4096
+MASK = (1 << PATTERNS) - 1
 
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "H", "L", "GCLK"}
 TIE_CELLS = ("TIEHI", "TIELO")
@@ -43,10 +52,65 @@ def read_netlist(path):
             aliases[name_of(match.group("left"))] = name_of(match.group("right"))
         elif match.group("master"):
             pins = {}
-            for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", match.group("pins")):
-                pins[pin] = name_of(net)
+            for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]*)\s*\)", match.group("pins")):
+                if net.startswith("{"):
+                    bits = [bit for bit in re.findall(r"\\\S+\s|[^\s,{}]+", net)]
+                    for index, bit in enumerate(bits):
+                        pins[f"{pin}[{len(bits) - 1 - index}]"] = name_of(bit)
+                else:
+                    pins[pin] = name_of(net)
             cells[name_of(match.group("instance"))] = (match.group("master"), pins)
     return cells, aliases
+
+
+def read_functions(paths):
+    functions = {}
+    for path in paths:
+        text = (gzip.open if path.endswith(".gz") else open)(path, "rt").read()
+        for cell in re.finditer(r"\n\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
+            end = text.find("\n  cell (", cell.end())
+            body = text[cell.end():end if end > 0 else len(text)]
+            for pin in re.finditer(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{([^{}]*?direction\s*:\s*output;[^{}]*?)function\s*:\s*\"([^\"]+)\"", body):
+                expression = pin.group(3).replace("!", " ~").replace("*", " & ").replace("+", " | ")
+                functions.setdefault(cell.group(1), {})[pin.group(1)] = compile(expression.strip(), cell.group(1), "eval")
+    return functions
+
+
+def random_word(key):
+    return random.Random(hashlib.sha256(key.encode()).digest()).getrandbits(PATTERNS)
+
+
+def simulate(cells, aliases, drivers, functions):
+    values = {}
+
+    def value(net):
+        net = aliases.get(net, net)
+        if net in values:
+            return values[net]
+        if net in ("1'b0", "1'h0"):
+            return 0
+        if net in ("1'b1", "1'h1"):
+            return MASK
+        if net not in drivers:
+            values[net] = random_word("port " + net)
+            return values[net]
+        instance, pin = drivers[net]
+        master, pins = cells[instance]
+        if master.startswith("TIEHI"):
+            result = MASK
+        elif master.startswith("TIELO"):
+            result = 0
+        elif is_register(master):
+            result = random_word(f"register {register_key(instance)} {pin}")
+        elif master not in functions or pin not in functions[master]:
+            result = random_word(f"cell {instance} {pin}")
+        else:
+            inputs = {name: value(input_net) for name, input_net in pins.items() if name not in OUTPUT_PINS}
+            result = eval(functions[master][pin], {}, inputs) & MASK
+        values[net] = result
+        return result
+
+    return value
 
 
 def is_register(master):
@@ -63,7 +127,7 @@ def index(cells, aliases):
     for instance, (master, pins) in cells.items():
         for pin, net in pins.items():
             net = aliases.get(net, net)
-            if pin in OUTPUT_PINS or (master.startswith("fakeregfile") and pin.startswith("r")):
+            if pin in OUTPUT_PINS or (master.startswith("fakeregfile") and pin.split("[")[0].endswith("_out")):
                 drivers[net] = (instance, pin)
             else:
                 loads.setdefault(net, []).append((instance, pin))
@@ -74,8 +138,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--new", required=True, help="resynthesized netlist")
     parser.add_argument("--base", required=True, help="netlist of the routed database")
-    parser.add_argument("--registers", required=True, nargs="+", help="name prefixes of the changed registers")
+    parser.add_argument("--registers", nargs="+", default=[""],
+                        help="name prefixes of the registers to compare (default: all)")
     parser.add_argument("--prefix", default="eco1_", help="prefix of new cell and net names")
+    parser.add_argument("--liberty", required=True, nargs="+", help="Liberty files with the cells' functions")
     parser.add_argument("--out", required=True, help="Tcl lists for the layout script")
     arguments = parser.parse_args()
 
@@ -83,6 +149,16 @@ def main():
     base_cells, base_aliases = read_netlist(arguments.base)
     new_drivers, _ = index(new_cells, new_aliases)
     base_drivers, base_loads = index(base_cells, base_aliases)
+
+    sys.setrecursionlimit(20000)
+    functions = read_functions(arguments.liberty)
+    new_value = simulate(new_cells, new_aliases, new_drivers, functions)
+    base_value = simulate(base_cells, base_aliases, base_drivers, functions)
+    base_by_value = {}
+    for net in sorted(set(base_drivers) | set(base_loads)):
+        word = base_value(net)
+        if word not in (0, MASK):
+            base_by_value.setdefault(word, net)
 
     base_registers = {register_key(name): name for name, (master, _) in base_cells.items() if is_register(master)}
     changed = sorted(name for name, (master, _) in new_cells.items()
@@ -107,6 +183,8 @@ def main():
     created = []
     connections = []
     reused = set()
+    matched = set()
+    inverted = 0
 
     def map_net(net):
         net = new_aliases.get(net, net)
@@ -133,6 +211,21 @@ def main():
             return mapped[net]
         if master.startswith("BUF") or master.startswith("HB"):
             mapped[net] = map_net(pins["A"])
+            return mapped[net]
+        word = new_value(net)
+        if word in base_by_value:
+            mapped[net] = base_by_value[word]
+            matched.add(mapped[net])
+            return mapped[net]
+        if MASK ^ word in base_by_value:
+            nonlocal inverted
+            inverted += 1
+            cell = f"{arguments.prefix}inverter_{inverted}"
+            mapped[net] = f"{arguments.prefix}net_inverter_{inverted}"
+            created.append((cell, "INVx1_ASAP7_75t_R"))
+            connections.append((cell, "A", base_by_value[MASK ^ word]))
+            connections.append((cell, "Y", mapped[net]))
+            matched.add(base_by_value[MASK ^ word])
             return mapped[net]
         inputs = tuple(sorted((input_pin, map_net(input_net)) for input_pin, input_net in pins.items()
                               if input_pin not in OUTPUT_PINS))
@@ -164,8 +257,10 @@ def main():
         for pin, net in pins.items():
             if pin in OUTPUT_PINS or pin in ("CLK", "SE", "SI"):
                 continue
-            target = map_net(net)
             old = base_aliases.get(base_pins.get(pin), base_pins.get(pin))
+            if old is not None and base_value(old) == new_value(net):
+                continue
+            target = map_net(net)
             if old != target:
                 reconnected.append((base_name, pin, old, target))
 
@@ -204,8 +299,11 @@ def main():
         out.write("set eco_reconnect {\n" + "".join(f"  {{{{{name}}} {pin} {{{old}}} {{{new}}}}}\n"
                                                    for name, pin, old, new in reconnected) + "}\n")
         out.write("set eco_removed {\n" + "".join(f"  {{{name}}}\n" for name in sorted(removed)) + "}\n")
-    print(f"cone patch: {len(changed)} registers, {len(reconnected)} pins reconnected, {len(created)} cells added,"
-          f" {len(reused)} gates of the routed netlist reused, {len(removed)} cells removed")
+    for name, pin, old, new in reconnected:
+        print(f"cone patch: {name}/{pin} takes a new cone, {old} to {new}")
+    print(f"cone patch: {len(changed)} registers compared, {len(reconnected)} pins reconnected,"
+          f" {len(created)} cells added ({inverted} inverters), {len(matched)} nets of the routed netlist matched by value,"
+          f" {len(reused)} gates reused, {len(removed)} cells removed")
 
 
 main()

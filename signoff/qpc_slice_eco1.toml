@@ -10,21 +10,21 @@ synth = "build/qpc_slice_eco1/synth/qpc_slice.v"
 def = "build/qpc_slice_eco1/final/qpc_slice.def"
 gds = "build/qpc_slice_eco1/final/qpc_slice.gds"
 
-# release 1.1's routed slice; the ECO adds the step counter's new next-state gates and adds no register
+# release 1.1's routed slice; the ECO gives 9 registers new next-state gates and adds no register
 [frozen]
 start = "build/qpc_slice/results/asap7/qpc_slice/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_reset_sweep._*"]
-reason = "the step counter's old next-state gates are removed, and the resynthesized cone takes their place"
+except = ["u_reset_sweep._*", "_3743_", "_3744_", "_3745_", "_3746_", "_3747_", "_3762_"]
+reason = "the old next-state gates of the step counter and of evt_credit are removed, and the resynthesized cones take their place"
 
-# bounds from the patch: 35 gates in, 15 out, and 60 nets with new pins, each of which may move a neighbour's wires
+# bounds from the patch: 29 gates in, 15 out, and 64 nets with new pins, each of which may move a neighbour's wires
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 35
+max = 29
 
 [[goal]]
 figure = "cells_removed"
