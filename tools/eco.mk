@@ -2,7 +2,6 @@
 # Release 1.1's databases are built by the rules above and are only read here.
 ECO1_SLICE := build/qpc_slice_eco1
 ECO1_TOP := build/qpc_top_eco1
-ECO1_REGISTERS := u_reset_sweep.step
 eco1_slice_results := build/qpc_slice/results/asap7/qpc_slice/eco1
 eco1_slice_orfs = $(slice_orfs) FLOW_VARIANT=eco1 ROUTED_ODB=$(slice_eco_results)/6_final.odb \
   ECO_PATCH=$(ECO1_SLICE)/patch/cone.tcl
@@ -24,10 +23,10 @@ $(ECO1_SLICE)/synth/qpc_slice.v: $(ECO1_SLICE)/synth/inputs.sha256
 	$(GATESYN) tools/synth.tcl qpc_slice $(@D) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	$(call unit_counts,$@) > $(@D)/units.txt
 
-# the changed registers' cones, taken from the new netlist into release 1.1's final netlist
+# the cones of the registers whose next state changed, from the new netlist into release 1.1's final netlist
 $(ECO1_SLICE)/patch/cone.tcl: $(ECO1_SLICE)/synth/qpc_slice.v build/qpc_slice/final/qpc_slice.gds $(call script_stamp,eco/cone_patch.py)
 	@mkdir -p $(@D)
-	python3 eco/cone_patch.py --new $< --base build/qpc_slice/final/qpc_slice.v --registers $(ECO1_REGISTERS) --out $@ \
+	python3 eco/cone_patch.py --new $< --base build/qpc_slice/final/qpc_slice.v --liberty $(SLOW_LIBS) --out $@ \
 	  | tee $(@D)/cone.log
 
 # the ECO on the routed database, then the flow's final report and GDS of the variant
