@@ -295,3 +295,25 @@ The changes made while closing both levels were read against the requirements in
      - window-depth comparison (depths 6 and 8 side by side on every slice output port for 1,026,747
        ``clk`` cycles of six traffic mixes; depth 5 fails), ``qpc_pipe_window_six``, ``qpc_pipe_six_events``,
        the release-1.0 testbench unchanged
+   * - 29
+     - After a reset sweep the slice returned its 6 initial credits on 6 fixed cycles. A sender that spends each
+       credit on the edge after it arrives sends an event during those cycles, the event's issue and a release
+       land on the same ``evt_credit`` edge, and one credit is lost. Such a sender then holds 5 credits or fewer
+       until the next reset. Only the top's rule of waiting for all 6 credits kept release 1.1 safe.
+     - serious
+     - Release 1.2, an ECO of the routed slice. While initial credits are due, the step counter holds and
+       ``credit_release`` stays low in every cycle in which an event waits to issue (``head_valid``).
+     - slice-level credit check of the ECO's testbench in the resets and random seed 3 runs (13 counts each;
+       release 1.1's RTL holds 3 or 4 credits at every count), the patched slice beside release 1.1's on
+       old-rule traffic for 1,026,747 ``clk`` cycles, release 1.1's testbench on the patched RTL
+   * - 30
+     - The first version of that fix held the step counter but not ``credit_release``. In a release cycle with
+       an event waiting that cannot issue (a failed version check, a pending replay or a full output queue), the
+       slice still sent a credit and sent the same release again later, so the sender gained a seventh credit
+       and could overrun the 6-entry input FIFO.
+     - serious
+     - ``credit_release`` is gated by ``head_valid`` as well, so a release is sent exactly when the step counter
+       moves on.
+     - the same slice-level credit check, which counted 7 credits at cycle 597 of the resets run on that
+       version; the old-rule comparison cannot show it, because under the old rule no event waits during the
+       releases

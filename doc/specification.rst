@@ -694,7 +694,8 @@ next edge, and ``evt_credit`` carries one credit per pulse, so the two must not 
 therefore returns exactly once, and a sender may spend a credit on the edge after it arrives. Release 1.1 stepped
 through the 6 initial credits on fixed cycles, so a credit earned by an issue in one of them was lost and the
 slice kept 5 credits or fewer until its next reset. Its top was safe only because it sends nothing until all 6 have
-returned, as it still does. Release 1.2 corrects the slice by an ECO of its routed database (Functional ECO).
+returned, as it still does. Release 1.2 corrects the slice by an ECO of its routed database, described under
+Functional ECO.
 
 Landing FIFO and result credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1013,12 +1014,15 @@ Functional ECO
 Release 1.2 changes the slice after its partition was signed off, by an ECO on release 1.1's routed slice. The
 frozen design's RTL, testbench, constraints and scripts stay as they are, so the build still gives release 1.1's
 databases. The RTL change and the testbench's new checks are patches in ``eco/``, applied to copies of the sources.
-The reset sweep's step counter holds while ``head_valid`` is high during the credit releases, which changes the
-next state of its 8 registers and nothing else. The patched RTL is synthesized again with the slice's settings,
-and the new cones of those 8 registers are taken into the routed database: 35 gates are added, 15 gates of the old
-cones are removed, and every other cell keeps its place. The gates go to free sites beside their loads, and only
-the nets whose pins changed are routed again. The ECO uses all layers, because the slice carries no spare cells.
-The top's own layout does not change. It is signed off again with the ECO'd slice's views and GDS.
+While initial credits are due, the reset sweep's step counter holds and ``credit_release`` stays low in every
+cycle with ``head_valid`` high. This changes the next state of the 8 step registers and of ``evt_credit``, and of
+no other register. The patched RTL is synthesized again with the slice's settings. Both netlists are simulated
+with the same random register values, which finds the 9 registers whose next state changed and, inside their new
+cones, the nets that the routed netlist already has (the issue logic among them). The rest of those cones is
+taken into the routed database: 29 gates are added, 15 gates of the old cones are removed, and every other cell
+keeps its place. The new gates go to free sites beside their loads, and only the nets whose pins changed are
+routed again. The ECO uses all layers, because the slice carries no spare cells. The top's own layout does not
+change. It is signed off again with the ECO'd slice's views and GDS.
 
 Decisions from the protocol models
 ----------------------------------
