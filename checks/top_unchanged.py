@@ -65,4 +65,4 @@ for failure in failures[:20]:
 if failures:
     sys.exit(1)
 print(f"PASS top unchanged: the final DEF equals {def_before}, and the top cell and {shared} cells that it places"
-      f" equal their earlier stream; only {block} is new")
+      f" equal their earlier stream, {block} and its contents aside")
