@@ -117,6 +117,12 @@ $(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha256
 	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
 	printf '%s\n' $(ECO1_PATCHES) > $@
 
+# picture of the slice's ECO for the run records: added cells red, removed ones blue
+runs/qpc_slice_eco1.png: build/qpc_slice_eco1/final/qpc_slice.def eco/eco_image.py
+	python3 eco/eco_image.py build/qpc_slice/results/asap7/qpc_slice/eco/6_final.def $< build/qpc_slice_eco1/final/eco.ppm 900 \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+	convert build/qpc_slice_eco1/final/eco.ppm -colors 16 -strip $@
+
 # bump array of the top's IR analysis, from the die of its floorplan; the files are committed
 .PHONY: power-files
 power-files: build/qpc_top/floorplan/qpc_top.def
