@@ -15,7 +15,7 @@ gds-top-eco1: $(ECO1_TOP)/final/qpc_top.gds
 
 # synthesis of the patched RTL, with the settings of the frozen slice
 $(ECO1_SLICE)/synth/inputs.sha256: $(ECO1_SRC)/applied FORCE
-	$(call sums,$(ECO1_SRC)/applied $(addprefix $(ECO1_SRC)/,$(filter rtl/%,$(qpc_slice_rtl))) tools/synth.tcl constraints/qpc_common.sdc $(wildcard constraints/qpc_slice.*.sdc))
+	$(call sums,$(addprefix $(ECO1_SRC)/,$(filter rtl/%,$(qpc_slice_rtl))) tools/synth.tcl constraints/qpc_common.sdc $(wildcard constraints/qpc_slice.*.sdc))
 
 $(ECO1_SLICE)/synth/qpc_slice.v: $(ECO1_SLICE)/synth/inputs.sha256
 	rm -rf $(@D)/stages
