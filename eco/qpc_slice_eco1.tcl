@@ -94,8 +94,8 @@ foreach name [dict keys $touched_nets] {
   }
 }
 
-# Each new cell starts at the centre of the placed cells that it connects to; cells that connect only to
-# new cells follow in later passes.
+# each new cell starts at the centre of the placed cells that it connects to, and cells that connect only to
+# new cells follow in later passes
 proc neighbour_centre { inst placed } {
   set x 0
   set y 0
@@ -139,7 +139,7 @@ if { [dict size $placed] < [llength $new_cells] } {
   error "eco1: [expr { [llength $new_cells] - [dict size $placed] }] new cells have no placed neighbour"
 }
 
-# Fill is taken out only where the new cells will go, so that the rest of the fill stays as it was.
+# fill is taken out only where the new cells will go, so that the rest of the fill stays as it was
 set dbu [$block getDbUnitsPerMicron]
 set window_x [expr { int(1.5 * $dbu) }]
 set window_y [expr { int(0.3 * $dbu) }]
