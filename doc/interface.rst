@@ -329,14 +329,13 @@ included. An initial credit waits in every cycle in which an event waits to issu
 one in the port register), so an initial credit and an issue never share an edge. Every credit therefore comes back
 exactly once, whatever the sender's timing, and a credit can be spent on the edge after its pulse arrives, also
 while initial credits are still due. With no event sent before the last initial credit, the 6 pulses come on 6
-consecutive cycles. In release 1.1 the initial credits came on 6 fixed cycles, and a credit returned for an issue
-in one of them merged with that cycle's pulse and was lost, so the top sent nothing until all 6 had returned. The
-top still waits for all 6 (``evt_ready``). The slice sends a result only when it
-holds a result credit. Its result credit counter is cleared by reset and counts every ``res_credit`` pulse, those
-that arrive during the sweep included. The top sends 4 ``res_credit`` pulses, one per cycle, from the first cycle
-after reset, then one for each result that leaves the slice's landing FIFO. A result credit can be spent in the
-cycle after it reaches the slice's port register. A credit spent and a credit returned on the same edge leave the
-counter unchanged.
+consecutive cycles. In release 1.1 the initial credits came on 6 fixed cycles, and a credit returned for an issue in
+one of them merged with that cycle's pulse and was lost, so the top sent nothing until all 6 had returned. The top
+still waits for all 6 (``evt_ready``). The slice sends a result only when it holds a result credit. Its result
+credit counter is cleared by reset and counts every ``res_credit`` pulse, those that arrive during the sweep
+included. The top sends 4 ``res_credit`` pulses, one per cycle, from the first cycle after reset, then one for each
+result that leaves the slice's landing FIFO. A result credit can be spent in the cycle after it reaches the slice's
+port register. A credit spent and a credit returned on the same edge leave the counter unchanged.
 
 Ring
 ~~~~

@@ -160,3 +160,41 @@ It took a clock's flops from the timer's register search, which follows the cloc
 and so passes the deselected input of each clock mux. It now takes each flop's clocks as the timer propagates them
 after case analysis, and no flop is reached by both. Its bad case leaves ``test_mode`` free, and the check then
 fails on all 1,590 ring flops.
+
+Release 1.2 checks
+------------------
+
+From release 1.2 on, ``make checks`` judges the ECO'd slice in release 1.1's top: flat timing, scan shift, clocks
+and layout targets read the ECO'd slice's netlist, DEF, LEF and sign-off extraction, and the four-state run takes
+the patched slice RTL. On the development build (run ``eco1-dev``) every check passed: flat setup +58.2 ps at SS and
+hold +6.1 ps at FF in the worst mode (+6.2 ps in functional mode), the same shift stagger (929.0 ps at SS, 454.2 ps
+at FF) and functional skew (40.2 ps on ``clk``, 11.7 ps on ``ring_clk``), and 40 chains of 533 to 604 flops shifted
+through. Four checks are new, each seen to fail on its bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Result
+     - Bad input
+   * - top unchanged (``make check-top-unchanged``)
+     - the top's final DEF against release 1.1's, byte for byte, and its stream against release 1.1's, cell by
+       cell and layer by layer, the slice and its contents aside
+     - equal, 181 placed cells compared
+     - release 1.1's DEF with the die 1 nm taller, made by ``check-fail-cases``: fails on the DEF
+   * - ECO credit check (``make check-eco-credit``)
+     - the patched testbench's resets and random seed 3 runs, whose stand-alone slice spends each credit on arrival,
+       on the patched RTL
+     - 6 credits at all 13 counts of each run, 3.5 s
+     - release 1.1's RTL (``check-eco-credit-case``, also in CI): 13 of 13 counts wrong in each run
+   * - ECO comparison (``make check-eco-compare``)
+     - release 1.1's slice, renamed, beside the patched slice on the window-depth driver's old-rule traffic, every
+       port on every cycle; the phase figures must equal release 1.1's own depth check
+     - equal over 1,026,747 ``clk`` cycles and 502,962 events, 2 s
+     - a reference whose sweep is one cycle shorter fails at cycle 150 on ``evt_credit`` (run by hand)
+   * - release 1.1's testbench (``make check-eco-top-bench``)
+     - the 12 runs of the locked testbench on the patched RTL
+     - 12 of 12 pass, 12 s
+     - a patched copy whose sweep is one cycle shorter fails all 12 runs, ``evt_ready`` first high at edge 141
+       against 142 (run by hand)
