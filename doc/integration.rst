@@ -24,7 +24,10 @@ the other, because every ``scan_out`` is driven and every ``scan_in`` captured b
 Views
 -----
 
-``make handoff`` builds the views of both levels from the routed databases.
+``make handoff`` builds the views of both levels from the routed databases of release 1.2: the slice after its
+functional ECO, and release 1.1's top, whose own layout the ECO leaves as it was. Release 1.2 changes only when a
+slice returns its initial event credits after a reset (interface description, Slice credits). The top's pins,
+abstract, netlist and constraints are those of release 1.1, and its GDS and Liberty now hold the ECO'd slice.
 
 .. list-table::
    :header-rows: 1
@@ -367,9 +370,9 @@ shift run. The register files are counted with at least the specification's 2.0 
 Figures
 -------
 
-The figures below come from run ``release-1.1`` (``runs/runs.csv``): ``make signoff`` of commit 4042fb8, release
-1.1, in a clean checkout, with the project's own checks, and ``make handoff`` after it in the same checkout, which
-passed.
+The figures below come from run ``release-1.2`` (``runs/runs.csv``): ``make signoff`` of commit c549d27,
+release 1.2, in a clean checkout, with the project's own checks, and ``make handoff`` after it in the same checkout,
+which passed. Release 1.1's figures are in ``runs/release_1_2.rst`` beside them.
 
 .. list-table::
    :header-rows: 1
@@ -378,14 +381,14 @@ passed.
      - ``qpc_slice``
      - ``qpc_top``
    * - setup slack at SS, worst mode
-     - +17.7 ps
+     - +17.4 ps
      - +128.8 ps
    * - hold slack at FF, worst mode
-     - +7.6 ps
+     - +7.9 ps
      - +6.2 ps
    * - flat hierarchy, register to register
      -
-     - setup +58.0 ps at SS, hold +6.0 ps at FF (functional mode +6.2 ps)
+     - setup +58.2 ps at SS, hold +6.1 ps at FF (functional mode +6.2 ps)
    * - ``clk`` insertion delay, mean at the registers
      -
      - 421.5 ps SS, 225.2 ps FF
@@ -397,7 +400,7 @@ passed.
      - 7.3 ps
    * - functional skew over the hierarchy at SS
      -
-     - 40.2 ps on ``clk``, 11.8 ps on ``ring_clk``
+     - 40.2 ps on ``clk``, 11.7 ps on ``ring_clk``
    * - shift stagger, closest pair of groups
      -
      - 929.0 ps at SS, 454.2 ps at FF

@@ -74,3 +74,6 @@ clean checkout gave both levels' figures above exactly as the development build 
 
 The stage does not repeat the top's own hold scheme for its input ports (delay cells beside the port registers):
 its hold repair uses the buffers that the level's cell list allows.
+
+The functional ECO of release 1.2 is a separate stage on the slice's final database (``eco/qpc_slice_eco1.tcl``, flow
+variant ``eco1``), recorded in ``runs/release_1_2.rst``.

@@ -87,3 +87,11 @@ functional path.
      - +128.8 ps (capture mode), ``res_ready`` to the result buffer
      - +129.7 ps, ``res_ready`` to the result buffer's count
      - +126.7 ps
+
+Release 1.2
+-----------
+
+The functional ECO of release 1.2 (``runs/release_1_2.rst``) adds 29 gates beside the reset sweep and
+``evt_credit`` and moves no cell. In run ``release-1.2`` the slice's worst functional path is the same read-step
+path at +58.1 ps, and the forwarding loop has +65.4 ps. The new paths into the step registers and ``evt_credit``
+have over 400 ps.

@@ -64,7 +64,7 @@ by that arrival before it is compared, and must then lie within 15 ps of the fla
 .. list-table::
    :header-rows: 1
 
-   * - figure (run ``release-1.1``)
+   * - figure (runs ``release-1.2`` and ``release-1.1``, equal)
      - SS setup
      - FF hold
    * - ports compared, in the view on the same clock
@@ -171,11 +171,14 @@ Not compared
 Release run
 -----------
 
-In run ``release-1.1`` (``runs/runs.csv``) ``make signoff`` of commit 4042fb8 ran in a clean checkout with an empty
-``build/`` and ended with exit status 0 after 1 h 8 min. ``make handoff`` followed in the same checkout at its
-first attempt and passed after 2 min 28 s. It wrote every view (128 MB for the slice, 294 MB for the top) and gave
-the figures in the table above::
+In run ``release-1.2`` (``runs/runs.csv``) ``make signoff`` of commit c549d27 ran in a clean checkout with an empty
+``build/`` and ended with exit status 0 after 55 min. ``make handoff`` followed in the same checkout at its first
+attempt and passed after 2 min 40 s. It wrote the views of release 1.2, the ECO'd slice and the top around it (128 MB
+for the slice, 294 MB for the top), and gave the figures in the table above, equal to release 1.1's::
 
+    qpc_slice_eco1 PASS build/signoff/qpc_slice_eco1: 5 judged files unchanged
+    qpc_top_eco1 PASS build/signoff/qpc_top_eco1: 5 judged files unchanged
+    qpc_slice: 191 cells equal to build/qpc_slice_eco1/final/qpc_slice.gds, held in the top
     PASS handoff: qpc_top has 1507 pins, the DEF 1507
     PASS handoff: qpc_top is 338.148 by 175.230 um, the DEF's qpc_top 338.148 by 175.230 um
     PASS handoff SS setup: 1498 ports timed flat, 0 timed otherwise in the view
@@ -189,6 +192,9 @@ the figures in the table above::
 
 Earlier release runs
 --------------------
+
+In run ``release-1.1`` ``make signoff`` of commit 4042fb8 ran in a clean checkout and ended with exit status 0 after
+1 h 8 min. ``make handoff`` followed in the same checkout and passed after 2 min 28 s, with the same figures.
 
 In run ``release-1.0`` ``make signoff`` of commit df96460 ran in a clean checkout and ended with exit status 0 after
 1 h 37 min. ``make handoff`` followed in the same checkout at its first attempt and passed after 4 min 11 s, with

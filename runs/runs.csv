@@ -41,3 +41,7 @@ depth6-dev,qpc_slice,GDS,17.7,0,7.6,,0,10176,"development build of the WINDOW_DE
 depth6-dev,qpc_top,GDS,128.8,0,6.2,,0,59254,"development build of the WINDOW_DEPTH 6 RTL, build inputs as in 4042fb8: SIGNOFF PASS, mutants 26/30; IR 0.96% VDD, 1.21% VSS at 128.4 mW, shift 0.18%, 0.19%; 24875 placed cells, 3517 hold buffers (7.6%); die 338.15 x 175.23 um, channels 10.53 um; make checks passed (flat setup +58.0 ps at SS, hold +6.0 ps at FF)"
 release-1.1,qpc_slice,GDS,17.7,0,7.6,,0,10176,"make signoff of 4042fb8 (release 1.1, WINDOW_DEPTH 6) from a clean checkout, exit 0 after 1 h 8 min for both levels: SIGNOFF PASS; mutants 27/30; functional worst +57.9 ps, forwarding loop +65.1 ps; IR 0.25% VDD, 0.25% VSS, shift 0.03%; 17195 placed cells, 2477 hold buffers (7.1%); figures equal to depth6-dev's (runs/signoff.csv)"
 release-1.1,qpc_top,GDS,128.8,0,6.2,,0,59254,"make signoff of 4042fb8 (release 1.1) from a clean checkout, exit 0: SIGNOFF PASS (30 passed), mutants 26/30; IR 0.96% VDD, 1.21% VSS at 128.4 mW, shift 0.18%, 0.19%; 24875 placed cells, 3517 hold buffers (7.6%); every own check passed, flat setup +58.0 ps at SS, hold +6.0 ps at FF; make handoff passed in 2 min 28 s, make equiv-top and make check-fail-cases (9 cases) passed in the same checkout"
+eco1-dev,qpc_slice,GDS,17.4,0,7.9,,0,10176,"development build of release 1.2: functional ECO of release 1.1's routed slice (29 cells added, 15 removed, 0 moved, 85 nets rerouted); qpc_slice_eco1 SIGNOFF PASS, mutants 27/30; functional worst +58.1 ps, forwarding loop +65.4 ps; IR 0.25% VDD, 0.25% VSS, shift 0.03%; 17209 placed cells, 2477 hold buffers (7.1%)"
+eco1-dev,qpc_top,GDS,128.8,0,6.2,,0,59254,"development build of release 1.2: release 1.1's top with the ECO'd slice; qpc_top_eco1 SIGNOFF PASS; IR 0.96% VDD, 1.21% VSS, shift 0.18%, 0.19%; make checks passed on the ECO'd hierarchy (flat setup +58.2 ps at SS, hold +6.1 ps at FF)"
+release-1.2,qpc_slice,GDS,17.4,0,7.9,,0,10176,"make signoff of c549d27 (release 1.2) from a clean checkout, exit 0 after 55 min: qpc_slice_eco1 SIGNOFF PASS (30 passed), mutants 27/30; frozen: 29 cells added, 15 removed, 0 moved, 85 nets rerouted; functional worst +58.1 ps, forwarding loop +65.4 ps; IR 0.25% VDD, 0.25% VSS, shift 0.03%; 17209 placed cells; DEF and netlist equal to eco1-dev's; release 1.1's levels built, not signed off again"
+release-1.2,qpc_top,GDS,128.8,0,6.2,,0,59254,"make signoff of c549d27 (release 1.2) from a clean checkout, exit 0: qpc_top_eco1 SIGNOFF PASS (31 passed), mutants 27/30; top layout unchanged from release 1.1; IR 0.96% VDD, 1.21% VSS, shift 0.18%, 0.19%; every own check passed, flat setup +58.2 ps at SS, hold +6.1 ps at FF; make handoff passed in 2 min 40 s, make equiv-top and make check-fail-cases passed in the same checkout"
