@@ -13,6 +13,7 @@ include tools/eco.mk
 include tools/handoff.mk
 -include model/model.mk
 include checks/checks.mk
+include checks/handoff_layout.mk
 include checks/eco.mk
 
 .PHONY: help synth-slice synth-top floorplan-slice floorplan-top gp-slice gp-top place-slice place-top \
