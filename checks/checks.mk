@@ -100,32 +100,110 @@ top_unchanged = klayout -b -r checks/top_unchanged.py -rd def_now=$(TOP_DEF) -rd
 check-top-unchanged:
 	@$(call top_unchanged,$(TOP_DEF_BEFORE))
 
-# read-back of the top's hand-off views
-# A wrapper around the top's abstract and Liberty is timed against its final netlist with sign-off's
-# parasitics, both with the functional constraints, setup at SS and hold at FF. The flat reading must
-# give sign-off's figures again.
+# read-back of both levels' hand-off views
+# Every view is timed in a wrapper with the mode's own constraints and set beside the final netlist,
+# timed flat with the handed-off constraints of that mode and corner and sign-off's parasitics. The
+# flat reading must give sign-off's figures again. Ports are compared by their worst path within one
+# clock, and those whose worst flat path crosses between clocks are listed in handoff_crossings.tsv.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SIGNOFF ?= build/signoff
-HANDOFF_TOP_LEF ?= $(HANDOFF_DIR)/qpc_top/qpc_top.lef
-HANDOFF_VIEW_SS := slow
-HANDOFF_VIEW_FF := fast
-HANDOFF_CHECKS := $(CHECKS_DIR)/handoff
+READBACK_DIR ?= build/checks-readback
+READBACK_THREADS ?= 1
+READBACK_TIMEOUT ?= 1200
+READBACK_OPENROAD := timeout $(READBACK_TIMEOUT) openroad -no_splash -threads $(READBACK_THREADS) -exit
+READBACK_LEVELS := qpc_slice qpc_top
+READBACK_MODES := func shift capture
+READBACK_CORNERS := slow typical fast
+READBACK_RUNS ?= $(foreach level,$(READBACK_LEVELS),$(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),$(level)/$(mode)_$(corner))))
+READBACK_VIEW ?=
+readback_signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
-handoff_lefs = $(if $(filter model,$(1)),$(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef $(HANDOFF_TOP_LEF),\
-  $(CHECK_LEFS) $(PLATFORM_LEF_DIR)/fakeregfile_64x64.lef $(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef $(HANDOFF_DIR)/qpc_slice/qpc_slice.lef)
-handoff_session = SIDE=$(1) CORNER=$(2) WORK=$(HANDOFF_CHECKS) LEFS="$(call handoff_lefs,$(1))" LIBS="$(call check_libs,$(2))" \
-  SLICE_LIB=$(HANDOFF_DIR)/qpc_slice/qpc_slice_$(HANDOFF_VIEW_$(2)).lib TOP_LIB=$(HANDOFF_DIR)/qpc_top/qpc_top_$(HANDOFF_VIEW_$(2)).lib \
-  SPEF=$(HANDOFF_DIR)/qpc_top/qpc_top_$(HANDOFF_VIEW_$(2)).spef NETLIST=$(HANDOFF_DIR)/qpc_top/qpc_top.v \
-  SDC=constraints/qpc_top.func.sdc REPORT=$(HANDOFF_CHECKS)/$(1)_$(2).tsv \
-  $(OPENROAD) checks/handoff_timing.tcl > $(HANDOFF_CHECKS)/$(1)_$(2).log 2>&1 \
-  || grep -m 1 '^FAIL' $(HANDOFF_CHECKS)/$(1)_$(2).log || echo "FAIL $(1) $(2): the session ended early, see $(HANDOFF_CHECKS)/$(1)_$(2).log"
-handoff_compare = WORK=$(HANDOFF_CHECKS) LEF=$(1) DEF=$(TOP_DEF) SIGNOFF=$(HANDOFF_SIGNOFF)/qpc_top_eco1 tclsh checks/handoff_views.tcl
+# the flat reading takes sign-off's own copy of the sequential cells, whose clock gates it reads
+# without the when conditions of their clock arcs
+readback_libs = $(foreach vt,RVT LVT SLVT,\
+  $(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(HANDOFF_SIGNOFF)/$(1)_eco1/liberty$(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz) \
+  $(CHECK_LIB_DIR)/fakeregfile_128x64.lib $(if $(filter qpc_top,$(1)),$(CHECK_LIB_DIR)/fakeregfile_64x64.lib \
+  $(if $(filter view,$(3)),,build/qpc_slice_eco1/views/qpc_slice_$(4).lib))
+readback_lefs = $(if $(filter view,$(2)),$(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef $(HANDOFF_DIR)/$(1)/$(1).lef,\
+  $(CHECK_LEFS) $(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef \
+  $(if $(filter qpc_top,$(1)),$(PLATFORM_LEF_DIR)/fakeregfile_64x64.lef $(HANDOFF_DIR)/qpc_slice/qpc_slice.lef))
+readback_added = $(if $(filter shift capture,$(2)),scan_en checks/handoff_scan_en.sdc) \
+  $(if $(and $(filter qpc_top,$(1)),$(filter func capture,$(2))),resets checks/handoff_resets.sdc)
 
-check-handoff:
-	@mkdir -p $(HANDOFF_CHECKS); rm -f $(HANDOFF_CHECKS)/*.tsv; \
-	$(call handoff_session,model,SS); $(call handoff_session,model,FF); \
-	$(call handoff_session,netlist,SS); $(call handoff_session,netlist,FF); \
-	$(call handoff_compare,$(HANDOFF_TOP_LEF)) | tee $(HANDOFF_CHECKS)/result.txt; exit $${PIPESTATUS[0]}
+# one session a side, level, mode and corner: $(call readback_session,SIDE,LEVEL,MODE,CORNER)
+readback_session = mkdir -p $(READBACK_DIR)/$(2); rm -f $(READBACK_DIR)/$(2)/$(3)_$(4)_$(1).tsv; start=$$(date +%s); \
+  SIDE=$(1) LEVEL=$(2) MODE=$(3) CORNER=$(4) WORK=$(READBACK_DIR)/$(2)/$(3)_$(4)_$(1) \
+  LEFS="$(call readback_lefs,$(2),$(1))" LIBS="$(call readback_libs,$(2),$(call readback_signoff_corner,$(4)),$(1),$(4))" \
+  VIEW=$(or $(READBACK_VIEW),$(HANDOFF_DIR)/$(2)/$(2)_$(3)_$(4).lib) NETLIST=$(HANDOFF_DIR)/$(2)/$(2).v \
+  SPEF=$(HANDOFF_DIR)/$(2)/$(2)_$(4).spef ADDED="$(strip $(call readback_added,$(2),$(3)))" \
+  SDC=$(if $(filter view,$(1)),constraints/$(2).$(3).sdc,$(HANDOFF_DIR)/$(2)/$(2).$(3).$(4).sdc) \
+  REPORT=$(READBACK_DIR)/$(2)/$(3)_$(4)_$(1).tsv \
+  $(READBACK_OPENROAD) checks/handoff_timing.tcl > $(READBACK_DIR)/$(2)/$(3)_$(4)_$(1).log 2>&1 \
+  || echo "FAIL handoff $(2) $(3) $(4): the $(1) session ended with status $$?" >> $(READBACK_DIR)/$(2)/$(3)_$(4)_$(1).log; \
+  echo "seconds $$(( $$(date +%s) - start ))" >> $(READBACK_DIR)/$(2)/$(3)_$(4)_$(1).log
+
+readback_compare = LEVEL=$(1) MODE=$(2) CORNER=$(3) SIGNOFF_CORNER=$(call readback_signoff_corner,$(3)) \
+  SIGNOFF=$(HANDOFF_SIGNOFF)/$(1)_eco1 VIEW_REPORT=$(READBACK_DIR)/$(1)/$(2)_$(3)_view.tsv \
+  FLAT_REPORT=$(READBACK_DIR)/$(1)/$(2)_$(3)_flat.tsv ROWS=$(READBACK_DIR)/$(1)/$(2)_$(3).rows \
+  CROSSINGS=$(READBACK_DIR)/$(1)/$(2)_$(3).crossings \
+  LOGS="$(READBACK_DIR)/$(1)/$(2)_$(3)_view.log $(READBACK_DIR)/$(1)/$(2)_$(3)_flat.log" \
+  tclsh checks/handoff_compare.tcl > $(READBACK_DIR)/$(1)/$(2)_$(3).result 2>&1 \
+  || grep -q '^FAIL' $(READBACK_DIR)/$(1)/$(2)_$(3).result \
+  || echo "FAIL handoff $(1) $(2) $(3): the comparison ended early" >> $(READBACK_DIR)/$(1)/$(2)_$(3).result
+
+define readback_run
+$(READBACK_DIR)/$(1)/$(2)_$(3)_view.tsv $(READBACK_DIR)/$(1)/$(2)_$(3)_flat.tsv: $(READBACK_DIR)/$(1)/$(2)_$(3)_%.tsv: FORCE
+	@$$(call readback_session,$$*,$(1),$(2),$(3))
+
+$(READBACK_DIR)/$(1)/$(2)_$(3).result: $(READBACK_DIR)/$(1)/$(2)_$(3)_view.tsv $(READBACK_DIR)/$(1)/$(2)_$(3)_flat.tsv
+	@rm -f $$@ $(READBACK_DIR)/$(1)/$(2)_$(3).rows $(READBACK_DIR)/$(1)/$(2)_$(3).crossings; $$(call readback_compare,$(1),$(2),$(3))
+endef
+$(foreach run,$(READBACK_RUNS),$(eval $(call readback_run,$(patsubst %/,%,$(dir $(run))),$(firstword $(subst _, ,$(notdir $(run)))),$(lastword $(subst _, ,$(notdir $(run)))))))
+
+# abstracts against the final DEFs: $(call handoff_compare,LEF[,DEF])
+handoff_compare = LEF=$(1) DEF=$(or $(2),$(TOP_DEF)) tclsh checks/handoff_views.tcl
+
+# make -j 6 check-handoff runs six sessions at a time
+.PHONY: check-handoff-timing check-fail-cases-handoff-timing
+READBACK_RESULTS = $(foreach run,$(READBACK_RUNS),$(READBACK_DIR)/$(run).result)
+READBACK_TABLE = $(READBACK_DIR)/handoff_timing.tsv
+READBACK_CROSSINGS = $(READBACK_DIR)/handoff_crossings.tsv
+readback_summary = printf 'level\tmode\tcorner\tcheck\tport\tdirection\tlaunch_clock\tcapture_clock\tflat_slack_ps\tfar_end\n' > $(READBACK_CROSSINGS); \
+  printf 'level\tmode\tcorner\tcheck\tcompared\tinput_min_ps\tinput_max_ps\toutput_min_ps\toutput_max_ps\toptimism_ps\tflat_worst_ps\tsignoff_worst_ps\tsignoff_ports\tsignoff_apart\n' > $(READBACK_TABLE); \
+  for run in $(READBACK_RUNS); do \
+    result=$(READBACK_DIR)/$$run.result; \
+    if [ ! -s $$result ]; then echo "FAIL handoff $$run: no result"; status=1; continue; fi; \
+    grep -E '^(PASS|FAIL|note)' $$result; \
+    if grep -q '^FAIL' $$result || ! grep -q '^PASS' $$result; then status=1; fi; \
+    cat $(READBACK_DIR)/$$run.rows >> $(READBACK_TABLE) 2>/dev/null || { echo "FAIL handoff $$run: no table rows"; status=1; }; \
+    cat $(READBACK_DIR)/$$run.crossings >> $(READBACK_CROSSINGS) 2>/dev/null || { echo "FAIL handoff $$run: no list of crossings"; status=1; }; \
+  done; \
+  cat $(READBACK_TABLE); echo; cat $(READBACK_CROSSINGS)
+
+check-handoff: $(READBACK_RESULTS)
+	@status=0; \
+	$(call handoff_compare,$(HANDOFF_DIR)/qpc_slice/qpc_slice.lef,$(SLICE_DEF)) || status=1; \
+	$(call handoff_compare,$(HANDOFF_DIR)/qpc_top/qpc_top.lef,$(TOP_DEF)) || status=1; \
+	$(readback_summary); exit $$status
+
+check-handoff-timing: $(READBACK_RESULTS)
+	@status=0; $(readback_summary); exit $$status
+
+# one view with one arc moved by 20 ps, where the read-back must fail
+READBACK_CASE := qpc_slice/capture_fast
+READBACK_CASE_DIR := $(READBACK_DIR)/cases
+check-fail-cases-handoff-timing:
+	@mkdir -p $(READBACK_CASE_DIR) $(CASES_DIR); status=0; \
+	python3 tests/cases/checks_handoff_timing/moved_arc.py --pin res_credit --type setup_rising \
+	  $(HANDOFF_DIR)/qpc_slice/qpc_slice_capture_fast.lib \
+	  $(READBACK_CASE_DIR)/qpc_slice_capture_fast.lib || exit 1; \
+	$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-handoff-timing \
+	  READBACK_DIR=$(READBACK_CASE_DIR) READBACK_RUNS=$(READBACK_CASE) READBACK_VIEW=$(READBACK_CASE_DIR)/qpc_slice_capture_fast.lib,handoff-timing); \
+	exit $$status
 
 # the credit check of release 1.2's bench on release 1.1's RTL, where it must fail
 check-eco-credit-case:
@@ -158,4 +236,8 @@ check-fail-cases:
 	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 338148 175231 ) ;/' $(TOP_DEF_BEFORE) > $(CASES_DIR)/qpc_top_resized.def; \
 	$(call expect_failure,$(call top_unchanged,$(CASES_DIR)/qpc_top_resized.def),top-unchanged); \
 	$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-eco-credit-release,eco-credit); \
+	$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-handoff-sdc \
+	  HANDOFF_SDC_RUNS='$(HANDOFF_SIGNOFF)/{level}_eco1/timing/{mode}/SS',handoff-sdc); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-fail-cases-handoff-timing || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-fail-cases-handoff-layout || status=1; \
 	exit $$status

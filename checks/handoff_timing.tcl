@@ -1,35 +1,30 @@
 set side $::env(SIDE)
-set corner $::env(CORNER)
+set label "handoff $::env(LEVEL) $::env(MODE) $::env(CORNER) $side"
 set work $::env(WORK)
 file mkdir $work
 
 # inputs
-set needed {NETLIST SDC SLICE_LIB}
-lappend needed [expr {$side eq "model" ? "TOP_LIB" : "SPEF"}]
+set needed [list $::env(NETLIST) $::env(SDC) {*}$::env(LEFS) {*}$::env(LIBS) {*}[dict values $::env(ADDED)]]
+lappend needed [expr {$side eq "view" ? $::env(VIEW) : $::env(SPEF)}]
 foreach name $needed {
-  if {![file exists $::env($name)]} {
-    puts "FAIL $side $corner: [string tolower $name] $::env($name) is missing"
-    exit 1
-  }
-}
-foreach view [concat $::env(LEFS) $::env(LIBS) $::env(SLICE_LIB)] {
-  if {![file exists $view]} {
-    puts "FAIL $side $corner: view $view is missing"
+  if {![file exists $name]} {
+    puts "FAIL $label: $name is missing"
     exit 1
   }
 }
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
-foreach lib [concat $::env(LIBS) $::env(SLICE_LIB)] {
+foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 
 # design
-# the model side places the top's abstract and Liberty in a wrapper with the final netlist's own
-# ports, so that a port missing from either is left untimed
-if {$side eq "model"} {
-  read_liberty $::env(TOP_LIB)
+# The view side places the level's abstract and Liberty in a wrapper with the final netlist's own
+# ports, so that a port missing from either is left untimed.
+set level $::env(LEVEL)
+if {$side eq "view"} {
+  read_liberty $::env(VIEW)
   set netlist [open $::env(NETLIST)]
   set text [read $netlist]
   close $netlist
@@ -42,41 +37,167 @@ if {$side eq "model"} {
     lappend lines "  $direction $range$name;"
     lappend connections "    .$name\($name\)"
   }
-  set wrapper [open $work/qpc_top_wrapper.v w]
-  puts $wrapper "module qpc_top_wrapper ([join $ports {, }]);"
+  set wrapper [open $work/${level}_wrapper.v w]
+  puts $wrapper "module ${level}_wrapper ([join $ports {, }]);"
   puts $wrapper [join $lines "\n"]
-  puts $wrapper "  qpc_top u_top (\n[join $connections ",\n"]\n  );"
+  puts $wrapper "  $level u_level (\n[join $connections ",\n"]\n  );"
   puts $wrapper "endmodule"
   close $wrapper
-  read_verilog $work/qpc_top_wrapper.v
-  link_design qpc_top_wrapper
+  read_verilog $work/${level}_wrapper.v
+  link_design ${level}_wrapper
 } else {
   read_verilog $::env(NETLIST)
-  link_design qpc_top
+  link_design $level
 }
 
-# parasitics, constraints, and the parasitics again
-# The constraints pick the register nearest the mean clock arrival as they are read, which needs the
-# parasitics. A set_load after read_spef is not timed until the SPEF is read again.
-if {$side eq "netlist"} {
-  read_spef $::env(SPEF)
-}
+# constraints, then parasitics
+# The flat side reads the handed-off constraints, whose port budgets name their reference registers,
+# so no arrival is asked for while they are read and the SPEF can follow them.
 set clock_tree_built 1
 read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
-if {$side eq "netlist"} {
+set sta_gated_clock_checks_enabled 1
+if {$side eq "flat"} {
   read_spef $::env(SPEF)
   report_parasitic_annotation
 }
 
-# slack at every data port, with the clock of its budget
-# The constraints count the port budgets from the clock arrival at the register nearest the mean,
-# late for setup and early for hold. The wrapper has no register and counts them from the clock's edge.
+# The wrapper holds no register, so the mode's own constraints count its budgets from the clock's
+# edge. A reference register found there would make the two readings count from different points.
+if {$side eq "view" && [array exists ::clock_arrival::chosen] && [array size ::clock_arrival::chosen]} {
+  puts "FAIL $label: the wrapper's budgets count from [join [array names ::clock_arrival::chosen] {, }]"
+  exit 1
+}
+
+# reference registers of the port budgets
+# Each budget counts from its register's late clock arrival for setup and its early one for hold. The
+# flat slack is moved by them so that it can be set beside the wrapper's.
+proc read_references {name} {
+  set references {}
+  set file [open $name]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^set_(input|output)_delay\s} $line]
+        || ![regexp {\-reference_pin \[get_pins \{([^\}]*)\}\]} $line -> pin]
+        || ![regexp {\[get_ports \{([^\}]*)\}\]\s*$} $line -> port]} {
+      continue
+    }
+    foreach delay {min max} {
+      if {[regexp -- "-$delay\\M" $line] || ![regexp -- {-(min|max)\M} $line]} {
+        dict set references $port $delay $pin
+      }
+    }
+  }
+  close $file
+  return $references
+}
+
+set arrivals {}
+set references [expr {$side eq "flat" ? [read_references $::env(SDC)] : {}}]
+dict for {port delays} $references {
+  dict for {delay name} $delays {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "FAIL $label: reference register $name of $port matches [llength $pin] pins"
+      exit 1
+    }
+    dict set arrivals $port $delay [get_property $pin arrival_${delay}_rise]
+  }
+}
+
+proc arrival {port delay} {
+  if {[dict exists $::arrivals $port $delay]} {
+    return [dict get $::arrivals $port $delay]
+  }
+  return 0.0
+}
+
+# setup: an input's arrival counts from its reference, an output's requirement too; hold the other way
+proc shift {path delay} {
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  set sign [expr {$delay eq "max" ? 1 : -1}]
+  return [expr {$sign * ([arrival $end $delay] - [arrival $start $delay])}]
+}
+
+proc clocked {path} {
+  expr {[get_property $path startpoint_clock] ni {"" NULL} && [get_property $path endpoint_clock] ni {"" NULL}}
+}
+
+proc crossing {path} {
+  expr {[get_name [get_property $path startpoint_clock]] ne [get_name [get_property $path endpoint_clock]]}
+}
+
+# clock, slack, shift and far end of a path, read at once because the next search frees it
+proc summary {path direction delay} {
+  set clock [get_property $path [expr {$direction eq "input" ? "startpoint_clock" : "endpoint_clock"}]]
+  set far [get_property $path [expr {$direction eq "input" ? "endpoint" : "startpoint"}]]
+  return [list [get_name $clock] [get_property $path slack] [shift $path $delay] [get_full_name $far]]
+}
+
+# launch and capture clock, slack, shift and far end of a crossing
+proc crossing_summary {path direction delay} {
+  lassign [summary $path $direction $delay] - slack shift far
+  return [list [get_name [get_property $path startpoint_clock]] [get_name [get_property $path endpoint_clock]] $slack $shift $far]
+}
+
+# A port's slack is that of its worst path with one clock at both ends, one path per path group, as
+# sign-off gives the port budgets. A path from an unclocked input, such as a reset under a maximum
+# delay, is left out. A path between two clocks is bounded by the mode's maximum delay, which leaves
+# clock latency out, while a view's arc holds the capture clock's insertion. Where such a crossing is
+# the port's worst path it is returned beside the port's own.
+proc port_path {port direction delay} {
+  set side [expr {$direction eq "input" ? "-from" : "-to"}]
+  set same ""
+  set crossing ""
+  foreach path [find_timing_paths $side $port -path_delay $delay] {
+    if {![clocked $path]} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {[crossing $path]} {
+      if {$crossing eq "" || $slack < [lindex $crossing 2]} {
+        set crossing [crossing_summary $path $direction $delay]
+      }
+    } elseif {$same eq "" || $slack < [lindex $same 1]} {
+      set same [summary $path $direction $delay]
+    }
+  }
+
+  # an output's paths share its clock's group, so those launched by that clock are asked for apart
+  if {$direction eq "output" && $crossing ne "" && ($same eq "" || [lindex $crossing 2] < [lindex $same 1])} {
+    set same ""
+    foreach path [find_timing_paths -from [get_clocks [lindex $crossing 1]] -to $port -path_delay $delay] {
+      if {[clocked $path] && ![crossing $path] && ($same eq "" || [get_property $path slack] < [lindex $same 1])} {
+        set same [summary $path $direction $delay]
+      }
+    }
+  }
+  if {$crossing ne "" && $same ne "" && [lindex $crossing 2] >= [lindex $same 1]} {
+    set crossing ""
+  }
+  return [list [expr {$same eq "" ? {- INF 0 -} : $same}] $crossing]
+}
+
+# fields: setup and hold clock, slack, shift, far end
+proc fields {setup hold} {
+  set fields {}
+  foreach index {0 1 2 3} {
+    lappend fields [lindex $setup $index] [lindex $hold $index]
+  }
+  return $fields
+}
+
 set sources {}
 foreach clock [all_clocks] {
-  lappend sources {*}[get_full_name [get_property $clock sources]]
+  foreach source [get_property $clock sources] {
+    lappend sources [get_full_name $source]
+  }
 }
 set ports {}
 foreach port [get_ports *] {
@@ -85,42 +206,89 @@ foreach port [get_ports *] {
   }
 }
 
-set report [open $::env(REPORT) w]
+set report [open $::env(REPORT).new w]
 foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set reference [lindex [at_mean_arrival $name] 3]
-  set arrivals [expr {$reference eq "" ? {0 0} : [list [get_property $reference arrival_max_rise] [get_property $reference arrival_min_rise]]}]
-  puts $report [join [list clock $name [mean_clock_arrival $name] {*}$arrivals] \t]
+  puts $report [join [list clock [get_name $clock]] \t]
 }
 puts $report [join [list worst [worst_slack -max] [worst_slack -min]] \t]
 
-# A port's slack is that of its worst path with a clock at both ends, one path per path group, as
-# sign-off gives the port budgets. A path from an unclocked input, such as a reset under a maximum
-# delay, is left out: the core reset reaches evt_ready and res_valid through gates, and its path
-# can lie below the clocked one by a picosecond or two.
-proc clocked_port_path {port direction delay} {
-  set worst ""
-  foreach path [find_timing_paths -[expr {$direction eq "input" ? "from" : "to"}] $port -path_delay $delay] {
-    if {[get_property $path startpoint_clock] in {"" NULL} || [get_property $path endpoint_clock] in {"" NULL}} {
-      continue
-    }
-    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
-      set worst $path
-    }
-  }
-  return $worst
-}
-
 foreach port $ports {
   set direction [get_property $port direction]
-  set clocks {}
-  set slacks {}
-  foreach delay {max min} {
-    set path [clocked_port_path $port $direction $delay]
-    set clock [expr {$path eq "" ? "" : [get_property $path [expr {$direction eq "input" ? "startpoint_clock" : "endpoint_clock"}]]}]
-    lappend clocks [expr {$clock in {"" NULL} ? "-" : [get_name $clock]}]
-    lappend slacks [expr {$path eq "" ? "INF" : [get_property $path slack]}]
+  lassign [port_path $port $direction max] setup setup_crossing
+  lassign [port_path $port $direction min] hold hold_crossing
+  puts $report [join [list port [get_full_name $port] $direction {*}[fields $setup $hold]] \t]
+  foreach check {setup hold} crossing [list $setup_crossing $hold_crossing] {
+    if {$crossing ne ""} {
+      puts $report [join [list crossing [get_full_name $port] $direction $check {*}$crossing] \t]
+    }
   }
-  puts $report [join [list port [get_full_name $port] $direction {*}$clocks {*}$slacks] \t]
 }
+
+# added readings
+# Each addition frees or launches inputs that the mode's constraints hold constant or bound by an
+# exception. Their paths are read by where they end: inside the level, or at an output port. Crossings
+# are kept apart as at the ports, and where one is the worst path at an end, the paths that the port's
+# own clock captures are asked for again.
+proc targets {port delay} {
+  set search [list -from $port -path_delay $delay -group_path_count 100000 -endpoint_path_count 1]
+  set worst {}
+  set crossings {}
+  foreach path [find_timing_paths {*}$search] {
+    if {![clocked $path]} {
+      continue
+    }
+    set end [get_property $path endpoint]
+    set target [expr {[get_property $end is_port] ? [get_full_name $end] : "inside"}]
+    set slack [get_property $path slack]
+    if {[crossing $path]} {
+      if {![dict exists $crossings $target] || $slack < [lindex [dict get $crossings $target] 2]} {
+        dict set crossings $target [crossing_summary $path input $delay]
+      }
+    } elseif {![dict exists $worst $target] || $slack < [lindex [dict get $worst $target] 1]} {
+      dict set worst $target [summary $path input $delay]
+    }
+  }
+  if {![dict size $crossings]} {
+    return [list $worst {}]
+  }
+
+  set clock [lindex [dict values $crossings] 0 0]
+  set worst {}
+  foreach path [find_timing_paths {*}$search -to [get_clocks $clock]] {
+    if {![clocked $path] || [crossing $path]} {
+      continue
+    }
+    set end [get_property $path endpoint]
+    set target [expr {[get_property $end is_port] ? [get_full_name $end] : "inside"}]
+    if {![dict exists $worst $target] || [get_property $path slack] < [lindex [dict get $worst $target] 1]} {
+      dict set worst $target [summary $path input $delay]
+    }
+  }
+  dict for {target crossing} $crossings {
+    if {[dict exists $worst $target] && [lindex $crossing 2] >= [lindex [dict get $worst $target] 1]} {
+      dict unset crossings $target
+    }
+  }
+  return [list $worst $crossings]
+}
+
+foreach {name added} $::env(ADDED) {
+  read_sdc $added
+  foreach port [get_ports $::added_ports] {
+    lassign [targets $port max] setup setup_crossings
+    lassign [targets $port min] hold hold_crossings
+    foreach target [lsort -unique [concat [dict keys $setup] [dict keys $hold]]] {
+      set fields [fields [expr {[dict exists $setup $target] ? [dict get $setup $target] : {- INF 0 -}}] \
+        [expr {[dict exists $hold $target] ? [dict get $hold $target] : {- INF 0 -}}]]
+      puts $report [join [list added $name [get_full_name $port] $target {*}$fields] \t]
+    }
+    foreach check {setup hold} crossings [list $setup_crossings $hold_crossings] {
+      dict for {target crossing} $crossings {
+        puts $report [join [list crossing $name/[get_full_name $port]/$target input $check {*}$crossing] \t]
+      }
+    }
+  }
+}
+puts $report end
 close $report
+file rename -force $::env(REPORT).new $::env(REPORT)
