@@ -51,7 +51,7 @@ eco_args = FLOW_VARIANT=eco ROUTED_ODB=$(call orfs_results,$(1))/6_final.odb ECO
 eco_clean = rm -rf $(foreach dir,results logs reports objects,build/$(1)/$(dir)/asap7/$(1)/eco)
 
 # scripts that run after the layout, left out of its stamps: the ECO, the views and the GDS check
-layout_excluded := flow/common/eco.tcl flow/common/merge_gds.py flow/common/resolve_sdc.tcl flow/common/abstract_supply.py flow/%/views.tcl flow/%/views.sdc
+layout_excluded := flow/common/eco.tcl flow/common/merge_gds.py flow/common/abstract_supply.py flow/%/views.tcl flow/%/views.sdc
 
 # the top's floorplan waits for the placed slice's abstract; flow_top.mk adds the routed slice's views, which the top reads
 qpc_top_views := build/qpc_slice/abstract/qpc_slice.lef

@@ -4,6 +4,13 @@ HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_LEVELS := qpc_slice qpc_top
 HANDOFF_MODES := func shift capture
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+HANDOFF_OPENROAD := openroad -no_splash -exit
+HANDOFF_STA := sta -no_splash -exit
+HANDOFF_THREADS ?= 4
+
+# slow and fast first, since the views are read as they appear
+HANDOFF_CORNERS := slow fast typical
 
 # Layouts, views and sign-off runs are named by absolute path, so that make judges them by date
 # alone. The hand-off takes them as they stand, fails where one is missing, and never starts a
@@ -20,6 +27,25 @@ signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(subst _SS_,_TT_,$(SLOW_LIBS))))
 slice_view = $(ECO1_SLICE)/views/qpc_slice_$(1).lib
 
+# the libraries of each level at a corner, the slices by the views that the top's sign-off reads
+level_libs = $(call gate_libs,$(call corner_libs,$(2))) $(LIB_DIR)/fakeregfile_128x64.lib \
+  $(if $(filter qpc_top,$(1)),$(LIB_DIR)/fakeregfile_64x64.lib $(call slice_view,$(2)))
+level_lefs = $(HANDOFF_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL SRAM,$(HANDOFF_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(HANDOFF_LEF_DIR)/fakeregfile_128x64.lef \
+  $(if $(filter qpc_top,$(1)),$(HANDOFF_LEF_DIR)/fakeregfile_64x64.lef $(ECO1_SLICE)/views/qpc_slice.lef)
+signoff_spef = $(HANDOFF_SIGNOFF)/$(call handoff_run,$(1))/parasitics/$(call signoff_corner,$(2)).spef
+
+# The kit gives the clock gates' clock arc the condition (ENA) + (!ENA * SE), and with scan_en holding SE at 1
+# the timer disables that arc (CLK GCLK constant SE=1), so in shift mode no clock passes a gate. Sign-off reads
+# the sequential libraries without the condition, and the hand-off's sessions read the same copies.
+HANDOFF_LIBERTY := $(HANDOFF_LOGS)/liberty
+gate_libs = $(patsubst $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_%,$(1))
+level_seq = $(filter $(HANDOFF_LIBERTY)/%,$(call level_libs,$(1),$(2)))
+
+$(HANDOFF_LIBERTY)/%.lib: $(LIB_DIR)/%.lib handoff/clock_gate_arcs.py
+	@mkdir -p $(@D)
+	python3 handoff/clock_gate_arcs.py $< $@
+
 # Sign-off must have judged the layout and the constraints at hand: each of them that a run lists
 # is compared with its digest there.
 signoff_judged = python3 -c 'import hashlib, json, os, sys; \
@@ -32,12 +58,19 @@ signoff_judged = python3 -c 'import hashlib, json, os, sys; \
 
 handoff_ir = $(foreach workload,func shift,$(foreach net,VDD VSS,$(foreach kind,voltage.csv current.csv log,ir/$(workload)/$(net).$(kind))))
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,signoff.txt $(1).gds $(1).lef $(1).v $(1).scan_chains.txt \
-  $(foreach corner,slow typical fast,$(1)_$(corner).lib) $(1)_slow.spef $(1)_fast.spef \
-  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc) $(handoff_ir))
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode)_$(corner).lib $(1).$(mode).$(corner).sdc)) \
+  $(handoff_ir))
+handoff_views = $(foreach corner,$(HANDOFF_CORNERS),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).lib)))
 
+# the package, its read-back (sessions side by side) and its manifest
+HANDOFF_JOBS ?= 6
 .PHONY: handoff
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/SHA256SUMS)
-	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF)
+handoff: $(handoff_views) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/SHA256SUMS)
+	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF)
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) check-handoff HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF)
+	$(MAKE) --no-print-directory check-handoff-layout HANDOFF_DIR=$(HANDOFF_DIR)
+	python3 handoff/manifest.py $(HANDOFF_DIR) $(HANDOFF_LEVELS)
 
 define handoff_level
 # both workloads' sign-off runs, rewritten only when their verdicts change
@@ -54,20 +87,9 @@ $(HANDOFF_DIR)/$(1)/$(1).v: $$(call built,$$(call handoff_final,$(1))/$(1).v) $(
 $(HANDOFF_DIR)/$(1)/$(1).scan_chains.txt: $$(call built,$$(call handoff_final,$(1))/scan_chains.txt) $(HANDOFF_DIR)/$(1)/signoff.txt
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_slow.spef: $$(call built,$(HANDOFF_SIGNOFF)/$$(call handoff_run,$(1))/parasitics/SS.spef) $(HANDOFF_DIR)/$(1)/signoff.txt
-	cp $$< $$@
-
-$(HANDOFF_DIR)/$(1)/$(1)_fast.spef: $$(call built,$(HANDOFF_SIGNOFF)/$$(call handoff_run,$(1))/parasitics/FF.spef) $(HANDOFF_DIR)/$(1)/signoff.txt
-	cp $$< $$@
-
-# each mode's constraints as the timer reads them on the final database, at the slow corner
-$(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $$(wildcard constraints/*.sdc) flow/common/resolve_sdc.tcl $(HANDOFF_DIR)/$(1)/signoff.txt
-	@mkdir -p $(HANDOFF_LOGS)
-	ODB=$$(call handoff_odb,$(1)) SPEF=$(HANDOFF_SIGNOFF)/$$(call handoff_run,$(1))/parasitics/SS.spef SDC=$$< OUT=$$@ \
-	  LIBS="$(SLOW_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib $(if $(filter qpc_top,$(1)),$$(call slice_view,slow))" \
-	  $(LAYPNR) -exit -no_splash flow/common/resolve_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$$*_sdc.log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$$*_sdc.log; rm -f $$@; exit 1; }
-	! grep -n 'signoff\|at_mean_arrival' $$@
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $$(call built,$$(call signoff_spef,$(1),slow) $$(call signoff_spef,$(1),typical) $$(call signoff_spef,$(1),fast)) \
+  $(HANDOFF_DIR)/$(1)/signoff.txt
+	cp $$(call signoff_spef,$(1),$$*) $$@
 
 # static IR drop of the functional and the shift workload
 $(HANDOFF_DIR)/$(1)/ir/func/%: $$(call built,$(HANDOFF_SIGNOFF)/$$(call handoff_run,$(1))/ir/%) $(HANDOFF_DIR)/$(1)/signoff.txt
@@ -84,6 +106,62 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
+# Liberty of a level, mode and corner, one session each, from the mode's constraints without the port drivers.
+# The slice's test modes clock both clock ports from one clock, and handoff/clock_ports.sdc gives ring_clk its own.
+# Shift and capture hold scan_en constant, so a second session with it free gives the view its pin group.
+view_constraints = constraints/$(1).$(2).sdc $(if $(filter qpc_slice,$(1)),$(if $(filter-out func,$(2)),handoff/clock_ports.sdc))
+
+# laypnr times the inputs of a gate that carry one signal as switching together, while sign-off and the timers
+# that read the views take one arc at a time. At the slice's evt_data[15], [18] and [94], whose input buffer
+# drives A2 and A3 of one AO32, that took 14 ps off the early data path at SS and put their hold arcs 15 ps
+# above the flat reading, so the views are timed arc by arc.
+HANDOFF_TIMER := set_joint_inputs 0
+view_session = TIMER_SETTINGS="$(HANDOFF_TIMER)" TIMING_VIEWS=1 ODB=$(call handoff_odb,$(1)) LIBS="$(call level_libs,$(1),$(3))" SPEF=$(call signoff_spef,$(1),$(3)) \
+  SDC="$(strip $(4))" LIBRARY=$(1)_$(2)_$(3) CELL=$(1) LIB=$(strip $(5)) \
+  $(LAYPNR) -threads $(HANDOFF_THREADS) -exit -no_splash handoff/timing_view.tcl > $(strip $(6)) 2>&1 || { tail -20 $(strip $(6)); rm -f $(5); exit 1; }
+# each view read back by the open timer, which must give no warning
+view_read = LIB=$(1) $(HANDOFF_STA) handoff/read_view.tcl > $(2) 2>&1 && ! grep -i 'warning\|error' $(2) || { cat $(2); rm -f $(1); exit 1; }
+
+define handoff_view
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).lib: $$(call built,$$(call handoff_odb,$(1)) $$(call signoff_spef,$(1),$(3)) $(if $(filter qpc_top,$(1)),$$(call slice_view,$(3)))) \
+  $$(wildcard constraints/*.sdc) handoff/timing_view.tcl handoff/read_view.tcl handoff/clock_ports.sdc tools/handoff.mk \
+  $(if $(filter func,$(2)),,handoff/scan_enable.sdc handoff/merge_pin.py) $$(call level_seq,$(1),$(3)) $(HANDOFF_DIR)/$(1)/signoff.txt
+	@mkdir -p $(HANDOFF_LOGS)
+ifeq ($(2),func)
+	$$(call view_session,$(1),$(2),$(3),$$(call view_constraints,$(1),$(2)),$$@,$(HANDOFF_LOGS)/$(1)_$(2)_$(3).log)
+else
+	$$(call view_session,$(1),$(2),$(3),$$(call view_constraints,$(1),$(2)),$(HANDOFF_LOGS)/$(1)_$(2)_$(3).lib,$(HANDOFF_LOGS)/$(1)_$(2)_$(3).log)
+	$$(call view_session,$(1),$(2),$(3),constraints/$(1).$(2).sdc handoff/scan_enable.sdc $$(filter handoff/%,$$(call view_constraints,$(1),$(2))),\
+	  $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_scan_en.lib,$(HANDOFF_LOGS)/$(1)_$(2)_$(3)_scan_en.log)
+	python3 handoff/merge_pin.py $(HANDOFF_LOGS)/$(1)_$(2)_$(3).lib $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_scan_en.lib scan_en $$@
+endif
+	$$(call view_read,$$@,$(HANDOFF_LOGS)/$(1)_$(2)_$(3)_read.log)
+
+# The mode's constraints as sign-off reads them at this corner, each budget's reference register by name.
+# They are resolved in the open timer on the final DEF, as in sign-off, because the router's timer puts the
+# clock arrivals a few tenths of a picosecond from sign-off's and picked other reference registers.
+$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $$(call built,$$(call handoff_final,$(1))/$(1).def $$(call signoff_spef,$(1),$(3)) \
+  $(if $(filter qpc_top,$(1)),$$(call slice_view,$(3)) $(ECO1_SLICE)/views/qpc_slice.lef)) \
+  $$(wildcard constraints/*.sdc) handoff/resolve_sdc.tcl $$(call level_seq,$(1),$(3)) $(HANDOFF_DIR)/$(1)/signoff.txt
+	@mkdir -p $(HANDOFF_LOGS)
+	LEFS="$$(call level_lefs,$(1))" LIBS="$$(call level_libs,$(1),$(3))" DEF=$$(call handoff_final,$(1))/$(1).def \
+	  SPEF=$$(call signoff_spef,$(1),$(3)) SDC=constraints/$(1).$(2).sdc OUT=$$@ \
+	  $(HANDOFF_OPENROAD) -threads $(HANDOFF_THREADS) handoff/resolve_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_sdc.log; rm -f $$@; exit 1; }
+	! grep -n 'signoff\|at_mean_arrival' $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_view,$(level),$(mode),$(corner))))))
+
+# Every port budget of the handed-off constraints against sign-off's reading of the same mode and corner.
+# HANDOFF_SDC_RUNS names sign-off's run folder, with {level}, {mode} and {corner} (SS, TT, FF) filled in.
+HANDOFF_SDC_RUNS ?= $(HANDOFF_SIGNOFF)/{level}_eco1/timing/{mode}/{corner}
+.PHONY: check-handoff-sdc
+check-handoff-sdc:
+	python3 checks/handoff_sdc.py --handoff $(HANDOFF_DIR) --runs '$(HANDOFF_SDC_RUNS)' \
+	  --levels $(HANDOFF_LEVELS) --modes $(HANDOFF_MODES) --corners $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(call signoff_corner,$(corner)))
+
 # slice: layout and views as built, no view older than the layout
 $(HANDOFF_DIR)/qpc_slice/qpc_slice.gds: $(call built,$(ECO1_SLICE)/final/qpc_slice.gds) $(HANDOFF_DIR)/qpc_slice/signoff.txt
 	cp $< $@
@@ -92,19 +170,14 @@ $(HANDOFF_DIR)/qpc_slice/qpc_slice.lef: $(call built,$(ECO1_SLICE)/views/qpc_sli
 	test $< -nt $(ECO1_SLICE)/final/qpc_slice.gds || { echo "$< is older than the slice's layout"; exit 1; }
 	cp $< $@
 
-$(HANDOFF_DIR)/qpc_slice/qpc_slice_%.lib: $(call built,$(call slice_view,slow) $(call slice_view,typical) $(call slice_view,fast) $(ECO1_SLICE)/final/qpc_slice.gds) $(HANDOFF_DIR)/qpc_slice/signoff.txt
-	test $(call slice_view,$*) -nt $(ECO1_SLICE)/final/qpc_slice.gds || { echo "$(call slice_view,$*) is older than the slice's layout"; exit 1; }
-	cp $(call slice_view,$*) $@
-
-# top: GDS holding the slice, abstract, and Liberty a corner with the slices by their own views
+# top: GDS holding the slice, and abstract
 top_odb = $(call eco_results,qpc_top)/6_final.odb
-top_spefs = $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/qpc_top_eco1/parasitics/$(corner).spef)
 
 $(HANDOFF_DIR)/qpc_top/qpc_top.gds: $(call built,$(ECO1_TOP)/final/qpc_top.gds $(ECO1_SLICE)/final/qpc_slice.gds) flow/common/merge_gds.py $(HANDOFF_DIR)/qpc_top/signoff.txt
 	@mkdir -p $(HANDOFF_LOGS)
 	klayout -b -r flow/common/merge_gds.py -rd top=$(ECO1_TOP)/final/qpc_top.gds -rd block=$(ECO1_SLICE)/final/qpc_slice.gds \
 	  -rd out=$@ > $(HANDOFF_LOGS)/qpc_top_gds.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/qpc_top_gds.log; rm -f $@; exit 1; }
-	cat $(HANDOFF_LOGS)/qpc_top_gds.log
+	grep -v '^dropped ' $(HANDOFF_LOGS)/qpc_top_gds.log
 
 # the abstract's supply pins are the whole M9 straps, where the bumps land
 $(HANDOFF_DIR)/qpc_top/qpc_top.lef: $(call built,$(top_odb) $(ECO1_TOP)/final/qpc_top.def) tools/abstract.tcl flow/common/abstract_supply.py $(HANDOFF_DIR)/qpc_top/signoff.txt
@@ -112,11 +185,3 @@ $(HANDOFF_DIR)/qpc_top/qpc_top.lef: $(call built,$(top_odb) $(ECO1_TOP)/final/qp
 	ODB=$(top_odb) LEF=$(HANDOFF_LOGS)/qpc_top_edges.lef $(LAYPNR) -exit -no_splash tools/abstract.tcl > $(HANDOFF_LOGS)/qpc_top_lef.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/qpc_top_lef.log; exit 1; }
 	python3 flow/common/abstract_supply.py $(ECO1_TOP)/final/qpc_top.def $(HANDOFF_LOGS)/qpc_top_edges.lef $@
-
-$(HANDOFF_DIR)/qpc_top/qpc_top_%.lib: $(call built,$(top_odb) $(top_spefs) $(call slice_view,slow) $(call slice_view,typical) $(call slice_view,fast)) \
-  flow/qpc_top/views.tcl flow/qpc_top/views.sdc $(HANDOFF_DIR)/qpc_top/signoff.txt
-	@mkdir -p $(HANDOFF_LOGS)
-	TIMING_VIEWS=1 ODB=$(top_odb) CORNER=$* LIBS="$(call corner_libs,$*) $(LIB_DIR)/fakeregfile_64x64.lib $(call slice_view,$*)" \
-	  SDC=flow/qpc_top/views.sdc SPEF=$(HANDOFF_SIGNOFF)/qpc_top_eco1/parasitics/$(call signoff_corner,$*).spef LIB=$@ \
-	  $(LAYPNR) -exit -no_splash flow/qpc_top/views.tcl > $(HANDOFF_LOGS)/qpc_top_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/qpc_top_$*.log; rm -f $@; exit 1; }
