@@ -317,3 +317,17 @@ The changes made while closing both levels were read against the requirements in
      - the same slice-level credit check, which counted 7 credits at cycle 597 of the resets run on that
        version; the old-rule comparison cannot show it, because under the old rule no event waits during the
        releases
+   * - 31
+     - Each clock mux is ``(!select | test clock) & (select | functional clock)``, the select inverted into the
+       first term. With both clocks stopped low, a rising select reaches the second term before the inverter
+       takes the first term low, so the mux output pulses high for about one inverter delay (``INVxp33``, about
+       24 ps at SS). Raising ``scan_en`` after a capture does this at every core clock mux, and raising
+       ``test_mode`` at every ring clock mux. A pulse that passes the clock tree would shift every chain by one
+       bit before the unload. Found from the netlist while the mux select was timed for the hand-off views;
+       not simulated.
+     - serious, open
+     - Not changed in release 1.3, which changes no layout. A sum-of-products mux, ``(select & test clock) |
+       (!select & functional clock)``, holds its output low whenever both clocks are low. The integration notes
+       state the hazard.
+     - not covered: no timing check sees a hazard, and no simulation of the routed top has raised ``scan_en``
+       with the clocks stopped
