@@ -26,49 +26,45 @@ Views
 
 ``make handoff`` builds the views of both levels from the routed databases of release 1.2: the slice after its
 functional ECO, and release 1.1's top, whose own layout the ECO leaves as it was. Release 1.2 changes only when a
-slice returns its initial event credits after a reset (interface description, Slice credits). The top's pins,
-abstract, netlist and constraints are those of release 1.1, and its GDS and Liberty now hold the ECO'd slice.
+slice returns its initial event credits after a reset (interface description, Slice credits). Each level's folder in
+``build/handoff`` holds the files below. ``SHA256SUMS`` in each folder lists their digests, and ``MANIFEST.tsv``
+beside the two folders gives every file's level, kind, mode, corner, generator, size and digest.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``qpc_top``
-     - ``qpc_slice``
+     - Files of each level
      - Made from
    * - GDS
-     - block, with the slice's GDS merged into all four instances
-     - partition
-     - the router's final layout
+     - ``LEVEL.gds``
+     - the final layout. The top's holds the slice in all four instances, and each shape of a cell once.
    * - LEF
-     - abstract for the chip
-     - abstract used by the top
-     - the final database: the pins, and an obstruction over the whole outline on every layer the level uses
+     - ``LEVEL.lef``
+     - the final database: every pin, and an obstruction over the whole outline on every layer that the level
+       uses. The top's supply pins are its M9 straps (see `Power`_).
    * - Liberty
-     - SS, TT, FF
-     - SS, TT, FF
-     - a timing model written by the timer from the final database and its extraction, one corner a session
+     - ``LEVEL_MODE_CORNER.lib``, 9 files
+     - a timing model of each mode at each corner, written in a session of its own from the final database with
+       the sign-off extraction of that corner
+   * - constraints
+     - ``LEVEL.MODE.CORNER.sdc``, 9 files
+     - each mode's constraints as sign-off reads them on the final layout at that corner
    * - netlist
-     - final, with scan and hold buffers, the slices as instances of ``qpc_slice``
-     - final, with scan and hold buffers
-     - the router's final netlist
+     - ``LEVEL.v``
+     - the final netlist, with scan and hold buffers. The top's holds the slices as instances of ``qpc_slice``.
    * - scan chain list
-     - every chain's length, inversions and ends
-     - the same
-     - the layout's stitching report
+     - ``LEVEL.scan_chains.txt``
+     - the layout's stitching report, with every chain's length, inversions and ends
    * - SPEF
-     - SS, FF
-     - SS, FF
-     - the sign-off extraction
-   * - SDC
-     - ``func``, ``shift``, ``capture``
-     - ``func``, ``shift``, ``capture``
-     - the mode constraints as the timer writes them after reading them on the final layout with the slow
-       extraction, so that the register from whose clock arrival each port budget counts is named
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - the sign-off extraction of each corner
    * - IR results
-     - functional and shift workload
-     - functional and shift workload
-     - the sign-off static IR analysis, node voltages and currents for each rail
+     - ``ir/func``, ``ir/shift``
+     - the sign-off static IR analysis of each workload, with node voltages and currents of each rail
+
+MODE is ``func``, ``shift`` or ``capture``. CORNER is ``slow``, ``typical`` or ``fast``, the SS, TT and FF corners
+below.
 
 .. list-table::
    :header-rows: 1
@@ -84,27 +80,120 @@ abstract, netlist and constraints are those of release 1.1, and its GDS and Libe
    * - TT
      - 0.70 V
      - 25 C
-     - Liberty, power, IR drop, clock slew
+     - setup and hold, Liberty, SPEF, power, IR drop, clock slew
    * - FF
      - 0.77 V
      - 0 C
      - setup and hold, Liberty, SPEF
 
 Every corner is timed with 5% derates, early and late, on cells and nets, and with 35 ps of setup and 8 ps of hold
-uncertainty. The kit has one set of extraction rules, so the SS and FF SPEF files hold the same parasitics and the
+uncertainty. The kit has one set of extraction rules, so the three SPEF files hold the same parasitics and the
 corners differ in the cell delays alone.
-
-The Liberty views are written with the port budgets of the constraints but without their driving cell, whose
-delay would otherwise enter every arc. ``test_mode`` and ``scan_en`` are left free and each clock pin has a clock of
-its own, so one view holds both the functional and the scan arcs. The crossings inside the block are bounded by the
-mode constraints and do not appear in the views. The top's views see each slice through the slice's Liberty at the
-same corner. Flat timing of the hierarchy annotates the top's nets from the top's SPEF and each slice instance from
-the slice's SPEF by its instance path.
 
 The register files are the kit's ``fakeregfile_128x64`` (ten in each slice) and ``fakeregfile_64x64`` (four in the
 top). They have a LEF and a typical-only Liberty view, derated by 10% at every corner, and no layout, so their cells
 are empty in both GDS files. Every timing, power and IR figure that involves them is an estimate, and the block
 must be closed again when real memories replace them.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view holds one mode at one corner, with the constant settings of that mode. A Liberty arc carries no
+condition, so a case analysis that the chip sets on a pin of the view does not switch the view's arcs. The chip
+therefore reads, in each of its own modes and corners, the view of the same mode and corner, for example
+``qpc_top_shift_slow.lib`` with the LEF ``qpc_top.lef`` for shift at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Settings that the views assume
+     - Clocks
+     - Test controls with arcs
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``scan_clk`` = 0
+     - ``clk``, ``ring_clk``
+     - none
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1, ``clk`` = 0, ``ring_clk`` = 0, ``rst_n`` = ``ring_rst_n`` = 1
+     - ``scan_clk`` (in the slice, on ``clk`` and ``ring_clk``)
+     - ``scan_en``, against ``scan_clk``
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` = 0, ``ring_clk`` = 0, ``scan_clk`` = 0, ``ring_in`` = ``ring_op`` = 0
+     - ``clk``
+     - ``scan_en``, against ``clk``
+
+The shift and capture modes hold ``scan_en`` constant, which would leave it without arcs, so each of those views
+takes the arcs of ``scan_en`` from a second model of the same mode and corner in which it is free. ``test_mode`` has
+no arc in any view. The views are written without the port drivers of the constraints, whose delay would otherwise
+enter every arc, and with their derates and uncertainties. Each clock pin carries its insertion delay as a
+``min_clock_tree_path`` and a ``max_clock_tree_path`` arc. The top's views see each slice through the slice's own
+timing view at the same corner, written with ``test_mode`` and ``scan_en`` free, so they also hold slice arcs of the
+other modes, which can only make a top view pessimistic.
+
+A view gives each port's arcs against the clock of the registers that it reaches, including the insertion delay of
+that clock. Inside the slice, five scan inputs (``scan_in[7:3]``) and five scan outputs (``scan_out[6:2]``) reach
+registers on ``ring_clk`` although their budgets count from ``clk``. Such a crossing is bounded inside the block by
+a maximum delay that ignores clock latency, which no arc can hold, so the slice's ``func`` views give these ports
+arcs that count ``ring_clk``'s insertion. The top drives them from its own registers, and flat timing of the
+hierarchy covers those paths. The top has no port whose worst path crosses clocks.
+
+The views declare three attributes of their own with ``define`` (``same_signal``, ``ways_through`` and
+``behind_joint_inputs``) and give the early delays in second timing groups marked ``sdf_cond : "1'b1"``. OpenSTA
+reads every view without a warning. No other timer has read them.
+
+Constraints
+~~~~~~~~~~~
+
+Each port budget counts from the mean clock arrival at the block's registers, and the constraints name the register
+nearest that mean as the budget's reference. That register differs between corners, so the hand-off gives one file
+for each mode and corner. Each file equals sign-off's reading of that mode and corner in every budget's value, clock
+and reference register, and is read with the final netlist and the SPEF of the same corner. The chip's own
+constraints count the same budgets from the clock pins of the Liberty views, whose clock tree paths carry the
+insertion delay.
+
+What the chip constrains
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip times each instance from the views of the mode and corner at hand, with its own clocks defined at its
+clock sources and propagated to the instance's clock pins. Beyond the clocked ports, which the views time in full,
+it must constrain the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - What the views give
+     - What the chip must do
+   * - ``rst_n``, ``ring_rst_n``
+     - In ``func``, a setup arc against ``clk`` and ``ring_clk`` from the synchronizer's first register, and
+       combinational arcs from ``rst_n`` to ``evt_ready`` and ``res_valid``. In ``capture``, setup arcs against
+       ``clk`` from the first distribution registers. No hold arcs, and no reset arcs in ``shift``.
+     - Treat both as asynchronous in ``func``: no hold check, and no setup check unless the chip needs its
+       release on a known edge, in which case the setup arc gives how early the release must reach the pin. In
+       ``capture`` the tester changes them only with ``clk`` stopped, and the setup arc gives how long before the
+       next ``clk`` edge they must have settled. In ``shift`` both are held at 1.
+   * - ``test_mode``
+     - no arc in any view
+     - Set it as a case analysis in each of the chip's modes, matching the view read, and change it only with
+       every clock stopped low (see `Scan`_ for the hazard this leaves).
+   * - ``scan_en``
+     - In ``shift``, setup before the rising edge of ``scan_clk`` and hold after its rising and falling edges; in
+       ``capture``, the same against ``clk``. The hold after the falling edge of ``scan_clk`` comes from the last
+       shift group's clock mux, whose clock input lags the pin by the group's delay lines.
+     - Set it as a case analysis in each mode, and change it only with the clock of the mode stopped low, no
+       sooner after the last edge than the hold arc and no later before the next rising edge than the setup arc.
+       With a running clock no such window exists at SS (table below).
+   * - ``scan_clk``
+     - its insertion delay, from the top's own registers (shift group 0) to the last slice group
+     - Time any scan chain that runs from one instance into the other with both instances' views. The hold of
+       that hop depends on the skew between the two ``scan_clk`` pins (table below).
+   * - payload bus
+     - setup and hold of ``bus_in_valid`` and ``bus_in_data`` and clock-to-output of ``bus_out_valid`` and
+       ``bus_out_data`` against ``clk``
+     - Time the receive parser's registers into ``bus_in`` and ``bus_out`` into the host DMA engine's registers
+       from the views. The budgets of `Port timing`_ assume that the chip's registers take ``clk`` at the mean
+       arrival of the block's registers.
 
 Pins
 ----
@@ -322,15 +411,89 @@ steps and offset are in `Figures`_. Hold between shift groups is cut in shift mo
 every flop then takes its scan input.
 
 ``test_mode`` and ``scan_en`` select the mode (specification, section Clocks, resets and modes) and must change
-only with every clock stopped. When the two instances share ``scan_clk``, their groups
-shift in pairs. The shift IR figures below are for one instance.
+only with every clock stopped low. Each clock mux passes its clock only while the select and the clock agree, so
+``scan_en`` must also stay still while any group's delayed clock is high. The shift and capture views give this as
+the arcs of ``scan_en``, in ps at the smallest input slew of each table (run ``handoff-1.3-dev``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``scan_en`` set before a ``scan_clk`` rise
+     - held after a ``scan_clk`` rise
+     - held after a ``scan_clk`` fall
+     - set before a ``clk`` rise (capture)
+     - held after a ``clk`` rise (capture)
+   * - SS
+     - 448
+     - 620
+     - 5,630
+     - 873
+     - 346
+   * - TT
+     - 301
+     - 434
+     - 3,626
+     - 594
+     - 252
+   * - FF
+     - 221
+     - 332
+     - 2,544
+     - 444
+     - 203
+
+The hold after a fall is set by the last shift group's core clock mux, whose ``scan_clk`` lags the pin by four delay
+lines, 5.8 ns at SS on a falling edge. The other figures are set by scan enable pins of top flops, and the capture
+setup by ``u_slice0``. With a running clock there is no instant at SS at which ``scan_en`` may change, so the tester
+stops the clock of the mode low, waits out the hold, changes ``scan_en`` and waits the setup before the next edge.
+
+The clock muxes have a hazard that no timing check shows (design review, row 31). Each core mux is built as
+``(!select | scan clock) & (select | clk)``. With both clocks low, a rising select reaches the second term before
+the inverter takes the first term low, so the mux output may pulse high for about one inverter delay (about 24 ps
+at SS). Raising ``scan_en`` after a capture does this at every core clock mux, and raising ``test_mode`` at every
+ring clock mux. A pulse that passes the clock tree shifts every chain by one bit. This was found from the netlist
+and has not been simulated.
+
+When the two instances share ``scan_clk``, their groups shift in pairs, and the shift IR figures below are for one
+instance. A chain that runs from one instance's ``scan_out`` into the other's ``scan_in`` is timed from both
+instances' shift views. Its hold margin is the driving instance's shortest ``scan_clk`` to ``scan_out`` delay less
+the receiving instance's longest ``scan_in`` hold, plus the chip's wire delay, and the receiving instance's
+``scan_clk`` pin may lag the driving one's by no more than that margin less the chip's hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``scan_clk`` insertion, group 0 and the last group
+     - ``scan_in`` setup and hold
+     - ``scan_clk`` to ``scan_out``
+     - hold margin of a hop between instances
+   * - SS
+     - 611 to 635, 4,754 to 5,923
+     - -346 to -275, 440 to 493
+     - 738 to 878
+     - 245
+   * - TT
+     - 424 to 435, 3,199 to 3,834
+     - -244 to -205, 316 to 343
+     - 511 to 602
+     - 168
+   * - FF
+     - 317 to 323, 2,347 to 2,705
+     - -187 to -162, 247 to 260
+     - 382 to 446
+     - 122
+
+A negative setup lets the data change after the ``scan_clk`` edge at the pin, because the group 0 registers take
+``scan_clk`` later by their insertion delay.
 
 Power
 -----
 
 The block has one supply domain with the nets ``VDD`` and ``VSS``. Its supply pins are the M9 straps of its mesh,
 which run across the whole die. The top's abstract gives each M9 strap over its whole length as a pin shape and
-leaves M9 out of its obstruction, so bump connections can be placed on it.
+obstructs M9 beside the straps, so bump connections can be placed on the straps and no signal is routed on M9.
 
 .. list-table::
    :header-rows: 1
@@ -416,9 +579,9 @@ which passed. Release 1.1's figures are in ``runs/release_1_2.rst`` beside them.
    * - static IR drop, shift, ``VDD`` and ``VSS`` (estimate)
      - 0.03% and 0.03%
      - 0.18% and 0.19%
-   * - hand-off read-back, view against flat, all 1,498 ports
-     -
-     - within 10.5 ps at SS (setup), 2.9 ps at FF (hold)
+   * - hand-off read-back, view less flat, every port, mode and corner, setup and hold (run ``handoff-1.3-dev``)
+     - -2.3 to +1.2 ps
+     - -3.7 to +3.3 ps
 
 The slack figures include paths through the register files, and the power and IR figures their power, so these
 rest on the typical-only register-file models and are estimates. The worst setup and hold paths of both levels do
@@ -434,4 +597,14 @@ Open items
 
 Both levels are signed off, and the views are handed over from the release run's databases. The register files
 are the kit's placeholders, without layout and with typical-only timing (see `Views`_), so the block must be
-closed again when real memories replace them.
+closed again when real memories replace them. The clock muxes can pulse when their select rises with both clocks
+low (see `Scan`_), which no check has covered.
+
+The views leave out the following:
+
+- the maximum delay from ``rst_n`` and ``ring_rst_n`` to their synchronizers, which stands in the views as setup
+  arcs against the clocks,
+- the crossings between ``clk`` and ``ring_clk`` inside each level, which the constraints bound and the slice's
+  ``func`` views give as ordinary arcs of the port (see `Timing views`_),
+- power, whose figures are in `Figures`_ and the IR results,
+- any condition on an arc, so each mode has views of its own.

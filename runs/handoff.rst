@@ -2,220 +2,246 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of both levels into ``build/handoff/qpc_slice`` and ``build/handoff/qpc_top``
-from the final layouts and their sign-off runs, and then reads the top's abstract and Liberty back
-(``make check-handoff``). It rebuilds nothing. A missing input stops it, and each level's two sign-off runs (the
-functional and the shift workload) must have judged the final DEF, GDS and constraints that are at hand, or the
-level's ``signoff.txt`` fails with the files that changed. ``SHA256SUMS`` in each folder lists every file.
+from release 1.2's final layouts and their sign-off runs, and then checks them. It rebuilds no layout. A missing
+input stops it, and each level's two sign-off runs (the functional and the shift workload) must have judged the
+final DEF, GDS and constraints at hand, or the level's ``signoff.txt`` fails with the files that changed. The
+integration notes describe each view and how the chip reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - compares
+     - bad input on which it fails (``make check-fail-cases``)
+   * - constraints (``checks/handoff_sdc.py``)
+     - every port budget of each ``LEVEL.MODE.CORNER.sdc`` (port, minimum or maximum, value, clock, reference
+       register) with sign-off's reading of that mode and corner
+     - sign-off's SS readings given for every corner: 12 of 18 files fail
+   * - timing (``checks/handoff_timing.tcl``, ``handoff_compare.tcl``)
+     - each port's setup and hold slack in a wrapper around each view, against the final netlist timed flat with
+       the SPEF and the handed-off constraints of the same mode and corner, and that flat reading against
+       sign-off's
+     - the slice's capture view at FF with the ``res_credit`` setup arc moved by 20 ps
+   * - abstracts (``checks/handoff_layout.py lef``, ``checks/handoff_views.tcl``)
+     - each LEF with its DEF: every pin by name, direction, use, layer and rectangle, the top's supply straps, and
+       the obstruction of every routing layer
+     - the slice's LEF with ``clk`` on M5; a top LEF of six pins on another die
+   * - streams (``checks/handoff_layout.py gds``)
+     - each GDS with its DEF: every placed instance by name, cell, origin and orientation, and the shapes of every
+       layer of the top cell and its vias
+     - the slice's GDS with one M2 wire moved by 0.144 um
+   * - manifest (``handoff/manifest.py``)
+     - every file of the package classified, listed in ``SHA256SUMS`` with its digest, and none missing
+     - the slice's package with its LEF left out and a file of no known kind added
+
+Timing views
+------------
+
+Each level has a view of each mode at each corner, written from the final database with sign-off's extraction of
+that corner, one session each, from the mode's own constraints without their port drivers. The shift and capture
+views take the arcs of ``scan_en`` from a second session with it free, and the slice's test-mode views give
+``ring_clk`` a clock of its own, so that the ring logic's arcs stand on ``ring_clk`` and not on ``clk``.
+
+Five causes were found and removed before the read-back passed:
+
+- With ``scan_en`` at 1, the kit's clock gates disable their clock arc, whose condition is ``(ENA) + (!ENA * SE)``,
+  and only 1,213 of the top's 4,925 registers were clocked in shift. The sessions read the sequential libraries
+  without that condition, as sign-off does (``handoff/clock_gate_arcs.py``).
+- The router by default times the inputs of a gate that carry one signal as switching together. At the slice's
+  ``evt_data[15]``, ``[18]`` and ``[94]``, whose input buffer drives two inputs of one ``AO32``, that took 14 ps off
+  the early data path at SS and put their hold arcs 15.3 ps above the flat reading (10.7 ps at TT, 8.1 ps at FF).
+  The views are now timed arc by arc. The top's ``evt_ready`` and ``res_valid`` arcs moved by 8.2 ps with it.
+- The router checks each core clock mux's select against the low phase of its clock, but with the other clock
+  held low the ``OA22`` passes select AND clock, whose select must stay still while the clock is high. The top's
+  shift views were 4,486 ps (setup) and 3,782 ps (hold) pessimistic at SS on ``scan_en``, and the capture views
+  155 and 257 ps at TT and FF. The scan enable session now checks both select pins against the high phase, and the
+  flat reading declares the same checks as data checks, which the open timer does not infer on this cell.
+- The scan enable session numbers its table templates afresh, so its ``scan_en`` group referred to templates of
+  other indices in the exact view. ``handoff/merge_pin.py`` now copies them under names of their own.
+- Asynchronous clock groups in a view session leave the view unchanged, because the view launches every input
+  with no clock. The read-back therefore compares each port on its worst path within one clock.
+
+The views hold the following arcs at every corner.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - slice
-     - top
-   * - GDS
-     - the final GDS
-     - the final GDS, which already holds the slice's cells (checked against the slice's GDS, merged only where
-       the flow left them out)
-   * - LEF abstract
-     - the slice's views
-     - ``write_abstract_lef`` on the final database, as for the slice
-   * - Liberty, slow, typical and fast
-     - the slice's views
-     - ``write_timing_model``, one corner a session, the slices by their views at that corner, on sign-off's
-       extraction of that corner
-   * - netlist
-     - ``build/LEVEL/final``
-     - ``build/LEVEL/final``
-   * - SPEF, slow and fast
-     - sign-off's ``SS.spef`` and ``FF.spef``
-     - sign-off's ``SS.spef`` and ``FF.spef``
-   * - SDC, func, shift and capture
-     - the mode's constraints as the timer writes them after reading them on the final database with sign-off's
-       slow extraction, every reference pin by name
-     - the same
-   * - static IR drop
-     - sign-off's ``ir`` results of both workloads
-     - sign-off's ``ir`` results of both workloads
+     - setup
+     - hold
+     - clock to output
+     - combinational
+   * - ``qpc_slice``, func
+     - 123
+     - 123
+     - 278
+     - 0
+   * - ``qpc_slice``, shift and capture
+     - 125
+     - 125
+     - 278
+     - 0
+   * - ``qpc_top``, func
+     - 752
+     - 750
+     - 1,496
+     - 4
+   * - ``qpc_top``, shift
+     - 751
+     - 752
+     - 1,496
+     - 0
+   * - ``qpc_top``, capture
+     - 750
+     - 749
+     - 1,496
+     - 4
 
-The top's views are written in functional mode (``flow/qpc_top/views.sdc``), with ``test_mode`` and ``scan_clk``
-held low and ``scan_en`` free. With ``test_mode`` free the clock muxes pass ``clk`` to the ring registers and
-``scan_clk`` to every register, and such a view read in the functional mode timed the ring ports against the
-capture and shift arcs (``ring_in`` setup slack -711 ps in the view against +2633 ps flat, ``ring_out`` -1698 ps
-against +2537 ps). The top's views carry the OCV derates of the constraints, as the slice's do, because
-``write_timing_model`` keeps them in the check arcs (the first hold value of ``evt_valid`` at the slow corner is
-223.1 ps with them and 192.0 ps without). A fast view written with the port drivers left in the constraints came
-out byte for byte the same, so the driver's delay does not enter the arcs with this router.
+Each view also holds the clock tree paths, minimum period and pulse width of its clock pins.
+``handoff/view_figures.py`` lists the arcs of chosen pins. The top's shift view at SS, from run ``handoff-1.3-dev``::
+
+    scan_clk max_clock_tree_path -: 1 arcs, 4754.1 to 5922.7 ps
+    scan_clk min_clock_tree_path -: 1 arcs, 611.2 to 634.8 ps
+    scan_en hold_falling scan_clk: 1 arcs, 5624.4 to 5630.0 ps
+    scan_en hold_rising scan_clk: 1 arcs, 597.3 to 619.6 ps
+    scan_en setup_rising scan_clk: 1 arcs, 432.3 to 448.2 ps
+    scan_in hold_rising scan_clk: 40 arcs, 439.8 to 493.0 ps
+    scan_in setup_rising scan_clk: 40 arcs, -345.6 to -274.8 ps
+    scan_out rising_edge scan_clk: 80 arcs, 738.3 to 877.7 ps
+
+Constraints
+-----------
+
+The handed-off constraints of each mode and corner are the mode's constraints as the timer holds them after reading
+them on the final layout with that corner's libraries and extraction, the top with the slices by the views that its
+sign-off reads. They are resolved in the open timer. The router placed each clock arrival a few tenths of a
+picosecond from sign-off's (22.79 against 29.77 ps at one flop, 0.25 to 0.46 ps at the register after the later
+delays), moved the mean from 421.50 to 421.40 ps, and so picked another register nearest the mean. The slow-corner
+files of release 1.2 differed from sign-off's reading in 1,495 budgets of the top's ``func`` mode.
+
+In run ``handoff-1.3-dev`` every file equals sign-off's reading::
+
+    PASS handoff sdc qpc_slice.func.slow.sdc: 564 budgets on 282 ports equal to build/signoff/qpc_slice_eco1/timing/func/SS
+    PASS handoff sdc qpc_top.func.fast.sdc: 2996 budgets on 1498 ports equal to build/signoff/qpc_top_eco1/timing/func/FF
+    PASS handoff sdc qpc_top.capture.typical.sdc: 2990 budgets on 1495 ports equal to build/signoff/qpc_top_eco1/timing/capture/TT
 
 Read-back
 ---------
 
-``checks/handoff_timing.tcl`` times two designs with the top's functional constraints
-(``constraints/qpc_top.func.sdc``, which picks each budget's reference register as it is read): a wrapper
-that instantiates ``qpc_top`` from its LEF and Liberty, with the final netlist's own ports, and the final netlist
-with the slices by their Liberty and the top's SPEF. Setup is read at SS and hold at FF, one session each.
-``checks/handoff_views.tcl`` then compares the two per port, compares the flat reading with sign-off's figures,
-and compares the LEF's pins and size with the final DEF.
+Each view is timed in a wrapper that instantiates the level from its LEF and the view, with the final netlist's
+ports and the mode's own constraints. The wrapper has no register, so its budgets count from the clock's edge, and
+its slack is moved by the arrival at the reference register of the flat reading, late for setup and early for
+hold. The flat reading times the final netlist with the SPEF and the handed-off constraints of the same mode and
+corner, the top with the slices by the views that its sign-off reads. Every port must lie within 15 ps of the flat
+slack, none may be optimistic by more than 5 ps, and a port timed in one reading only, or on another clock, fails.
+The flat reading must give every output's slack of sign-off, its worst slacks and each input's slack at the endpoint
+of its worst path within 1 ps.
 
-The constraints count every port budget from the clock arrival at the register nearest the mean, late for setup
-and early for hold, while the wrapper has no register and counts from the clock's edge. The view's slack is moved
-by that arrival before it is compared, and must then lie within 15 ps of the flat slack.
+Three readings are added to both sides. In shift and capture ``scan_en`` is freed and launched on the mode's clock,
+with the core clock muxes' select checks declared as above. At the top the resets' maximum delay is taken off and
+each reset launched on the clock that its arcs name, since the views give ``rst_n`` and ``ring_rst_n`` setup arcs
+but no hold arc. A port whose worst flat path crosses between ``clk`` and ``ring_clk`` is bounded by a maximum delay
+that ignores the capture clock's latency, which no arc can hold, so it is compared on its worst path within one
+clock and listed with its crossing slack.
+
+Figures of run ``handoff-1.3-dev``, view less flat in ps:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (runs ``release-1.2`` and ``release-1.1``, equal)
-     - SS setup
-     - FF hold
-   * - ports compared, in the view on the same clock
-     - 1498 of 1498
-     - 1498 of 1498
-   * - ``clk`` at the reference register, ps
-     - 454.6 late (mean of all registers 421.5)
-     - 208.3 early (mean 225.2)
-   * - view less flat at the 750 inputs, ps
-     - -1.2 to +2.5
-     - -2.4 to +1.0
-   * - view less flat at the 748 outputs, ps
-     - -10.5 to -2.0
-     - +1.5 to +2.9
-   * - worst slack of the flat reading, sign-off's
-     - 129.7 ps, 129.7 ps
-     - 6.2 ps, 6.2 ps
-   * - output ports of sign-off's report more than 1 ps from the flat reading
-     - 0 of 748
-     - 0 of 748
-   * - LEF pins and size against the DEF
-     - 1507 and 338.148 by 175.23 um, equal
-     -
+   * - level and mode
+     - setup, inputs
+     - setup, outputs
+     - hold, inputs
+     - hold, outputs
+     - worst optimism
+   * - ``qpc_slice``, every mode, SS to FF
+     - -0.0 to +1.2
+     - -2.3 to -0.2
+     - -1.5 to -0.0
+     - -0.2 to +1.2
+     - 1.2
+   * - ``qpc_top``, func, SS to FF
+     - -1.2 to +3.3
+     - -3.7 to -2.0
+     - -2.5 to +1.2
+     - +1.4 to +3.3
+     - 3.3
+   * - ``qpc_top``, shift, SS to FF
+     - -2.8 to +0.5
+     - -1.2 to +0.2
+     - -0.2 to +3.0
+     - -0.5 to +0.7
+     - 3.0
+   * - ``qpc_top``, capture, SS to FF
+     - -1.2 to +2.6
+     - -3.3 to -2.0
+     - -2.1 to +1.2
+     - +1.4 to +2.6
+     - 2.6
 
-In run ``release-1.0`` the same figures were -2.9 to +2.3 and -9.1 to -2.4 ps at SS, -2.4 to +2.3 and +0.3 to +2.5
-ps at FF, with flat worst slacks of 126.7 and 4.3 ps equal to sign-off's.
+Every flat worst slack equals sign-off's (for example 129.7 ps setup and 22.3 ps hold at the top's ``func`` SS,
+17.4 and 29.0 ps at the slice's), and no port of sign-off is 1 ps or more away. The slice's inputs are compared
+exactly where sign-off's worst path at the endpoint starts at the port (15 of 123 inputs at setup, 116 of 118 at
+hold), and elsewhere sign-off's endpoint slack must not lie above the flat one. The crossing ports are the slice's
+``scan_in[7:3]`` and ``scan_out[6:2]`` in ``func`` mode: the worst at SS is ``scan_in[4]`` into
+``ring_reset_n$_DFF_P_/SI``, +17.4 ps, sign-off's worst setup slack of the slice. The top has none. The top's reset
+readings are within 3.3 ps, ``ring_rst_n`` optimistic by 2.1 to 3.3 ps.
 
-The two outputs that the core reset also reaches through gates, ``evt_ready`` and ``res_valid``, are the ones
-about 10 ps apart. Before the comparison used the reference register's arrival, it moved the view by the mean arrival, and
-the derate between the mean and the late or early arrival (32.3 ps at SS, 16.3 ps at FF) stood in every port's
-difference, with opposite signs at inputs and outputs.
+The read-back fails on the slice's capture view at FF with one arc moved by 20 ps::
 
-The flat reading reproduced sign-off only after it read the SPEF before the constraints as well as after them.
-``at_mean_arrival`` picks the reference register as the constraints are read, and without parasitics it picked
-another one, whose late arrival put the output slacks 2 ps from sign-off's.
+    FAIL handoff qpc_slice capture fast setup: 262 ports of the view within 15 ps of the flat slack, 1 outside, such as res_credit -19.1 ps
+
+Abstracts and streams
+---------------------
+
+Both LEFs obstruct the whole die on every layer that their level uses, pins included, and carry every pin of the
+DEF with its rectangles. The top's abstract left M9 open beside its supply straps, where a chip router could run a
+signal; it now obstructs the 134 gaps between the straps and keeps the straps, its supply pins, open for the bumps.
+
+The top's GDS held each shape of every cell that both the kit's GDS and the slice's define twice, from the flow's
+merge by cell name: 20,578 shapes in 191 of its 248 cells, 254 of them in ten via cells and the rest in standard
+cells, among them 297 that the kit's own GDS repeats. The hand-off merge drops exact duplicates and compares every
+cell's merged geometry per layer, texts and placements with the GDS that sign-off judged, which must be equal. Each GDS
+then matches its DEF: 43,473 instances and 16 layers in the slice, 80,677 instances and 31 layers in the top. The
+GDS that sign-off judged fails the same check on 11 layers of the top (V3 holds 105,622 shapes against 52,811).
+
+Not read back
+-------------
+
+- The slice's ``func`` views give the crossing ports arcs that count ``ring_clk``'s insertion, which the maximum
+  delay inside the slice ignores. They are compared with sign-off only. Where the top drives these ports from
+  ``clk``, its sign-off reads the slice's own views the same way, and only flat timing of the hierarchy (``make
+  checks``) times those paths with the latency ignored.
+- The slice's views that the top's sign-off reads (written from ``flow/qpc_slice/views.sdc`` with ``test_mode`` and
+  ``scan_en`` free and the router's own extraction) are not the hand-off's and are not read back. They keep the
+  router's default timing of joint inputs, so their hold arcs at ``evt_data[15]``, ``[18]`` and ``[94]`` are about
+  15 ps pessimistic, and their ``ring_clk`` clock tree tables lie up to 9.9 ps from the hand-off's.
+- Those slice views have no hold arc on ``scan_en``, so the top's readings do not see its hold inside the slices.
+  The last group's clock mux, whose hold is later, covers it.
+- The top's flat reading takes the slices by their views, as its sign-off does. Flat timing of both netlists is
+  ``make checks``.
+- The views are read by OpenSTA alone. They declare ``same_signal``, ``ways_through`` and ``behind_joint_inputs``
+  and give early delays in second timing groups marked ``sdf_cond : "1'b1"``, which another timer may not accept.
+- The slice's GDS stays the file that sign-off judged, with the kit's own 427 duplicate shapes in 46 cells.
+- The register file cells in both GDS files are empty, because the kit has no layout for them.
+- The IR results are sign-off's files, copied unchanged.
 
 Runs
 ----
 
-The build was being rebuilt with the ECO stage at both levels at the time, and ``build/signoff`` held runs of
-older layouts. The try run therefore used a kept copy of the top's layout from before the ECO stage, with the
-slice's layout and views of that build, and sign-off runs of its own on that copy (``--only timing,power,ir``, and
-``-D ir=shift --only power,ir``). The slice's own GDS had already been rewritten by its ECO build, so the copy
-takes the slice's GDS from the top's, whose ``qpc_slice`` cells the GDS check found equal to the earlier file.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - time
-     - result
-   * - sign-off of the top, timing, power and IR
-     - 20 min 29 s
-     - setup +117.9 ps at SS, hold +0.6 ps at FF, IR 0.90%
-   * - sign-off of the top, shift workload
-     - 8 min 35 s
-     - IR 0.17%
-   * - sign-off of the slice, timing, power and IR
-     - 11 min 56 s
-     - setup +9.1 ps at SS, hold +6.8 ps at FF, IR 0.30%
-   * - sign-off of the slice, shift workload
-     - 6 min 44 s
-     - IR 0.04%
-   * - ``make handoff``, the views and the read-back
-     - 5 min 16 s
-     - 134 MB for the slice, 299 MB for the top, 10 PASS (try run)
-
-The check fails on ``tests/cases/checks_handoff/qpc_top.lef``, an abstract of six pins on a die of another size
-(as in run ``release-1.1``)::
-
-    FAIL handoff: qpc_top has 6 pins, the DEF 1507, missing bus_in_data[0]
-    FAIL handoff: qpc_top is 341.280 by 172.800 um, the DEF's qpc_top 338.148 by 175.230 um
-
-It also failed at every port with the slow view read as the fast one (inputs -158.7 to -66.8 ps, outputs +233.1
-to +396.4 ps from flat), and at the four ring ports with the view written with ``test_mode`` free. On the build as
-it stood, ``make handoff`` stopped at both levels' ``signoff.txt``::
-
-    build/signoff/qpc_slice/report.json judged another build/qpc_slice/final/qpc_slice.def, build/qpc_slice/final/qpc_slice.gds
-    build/signoff/qpc_top/report.json judged another build/qpc_top/final/qpc_top.def, build/qpc_top/final/qpc_top.gds, constraints/qpc_top.shift.sdc
-
-Not compared
-------------
-
-- The typical views, the slice's views and the shift and capture modes were not read back, nor hold at SS and
-  setup at FF.
-- ``rst_n`` and ``ring_rst_n`` are bounded by ``set_max_delay -ignore_clock_latency``, which a view cannot hold, so
-  the view gives them setup arcs against ``clk`` and ``ring_clk`` instead, and ``rst_n`` combinational arcs to
-  ``evt_ready`` and ``res_valid``. ``test_mode``, ``scan_en`` and ``scan_clk`` are held
-  constant in the functional mode.
-- The top's views have no arcs on ``scan_clk``, so shift timing at the chip needs the netlist, the SPEF and the
-  shift constraints.
-- The handed-off constraints name the reference register of each port budget as chosen at the slow corner
-  (``flow/common/resolve_sdc.tcl``). Sign-off chooses it at each corner, so at the fast corner a budget may count
-  from another register near the mean arrival.
-- The LEF is compared by pin names and die size alone. The abstract that the router writes gives the supply pins
-  only where the M9 straps meet the die's edges, with all of M9 obstructed, so the top's abstract takes its supply
-  pins from the final DEF instead: every M9 strap over its whole length, with M9 left out of the obstruction
-  (``flow/common/abstract_supply.py``).
-- The register file cells in both GDS files are empty, because the kit has no layout for them. The top's
-  ``VIA_VIA34``, ``VIA_VIA45`` and ``VIA_VIA56`` cells hold every shape twice, from the flow's merge by cell name,
-  with the same geometry.
-- The IR results are sign-off's files, copied unchanged.
-
-Release run
------------
-
-In run ``release-1.2`` (``runs/runs.csv``) ``make signoff`` of commit c549d27 ran in a clean checkout with an empty
-``build/`` and ended with exit status 0 after 55 min. ``make handoff`` followed in the same checkout at its first
-attempt and passed after 2 min 40 s. It wrote the views of release 1.2, the ECO'd slice and the top around it (128 MB
-for the slice, 294 MB for the top), and gave the figures in the table above, equal to release 1.1's::
-
-    qpc_slice_eco1 PASS build/signoff/qpc_slice_eco1: 5 judged files unchanged
-    qpc_top_eco1 PASS build/signoff/qpc_top_eco1: 5 judged files unchanged
-    qpc_slice: 191 cells equal to build/qpc_slice_eco1/final/qpc_slice.gds, held in the top
-    PASS handoff: qpc_top has 1507 pins, the DEF 1507
-    PASS handoff: qpc_top is 338.148 by 175.230 um, the DEF's qpc_top 338.148 by 175.230 um
-    PASS handoff SS setup: 1498 ports timed flat, 0 timed otherwise in the view
-    PASS handoff SS setup: 1498 ports of the view within 15 ps of the flat slack
-    PASS handoff SS setup: flat worst slack 129.7 ps, sign-off's 129.7 ps
-    PASS handoff SS setup: 748 output ports of sign-off, 0 apart by 1 ps or more in the flat reading
-    PASS handoff FF hold: 1498 ports timed flat, 0 timed otherwise in the view
-    PASS handoff FF hold: 1498 ports of the view within 15 ps of the flat slack
-    PASS handoff FF hold: flat worst slack 6.2 ps, sign-off's 6.2 ps
-    PASS handoff FF hold: 748 output ports of sign-off, 0 apart by 1 ps or more in the flat reading
+In run ``handoff-1.3-dev`` ``make handoff`` ran on the development build, from release 1.2's layouts and sign-off
+runs. The slice's GDS of that build had been streamed again after its sign-off, which changed only the dates in the
+file, so ``signoff.txt`` failed on it until the file that sign-off judged was put back. The run then passed after
+12 min 6 s: 18 views and 18 constraints files, the read-back of 36 runs (3 min 51 s with six
+sessions at a time), the abstracts, streams and manifest (78 files, 532.6 MB). The new failure cases of ``make
+check-fail-cases`` took 1 min 2 s and failed as they must.
 
 Earlier release runs
 --------------------
 
-In run ``release-1.1`` ``make signoff`` of commit 4042fb8 ran in a clean checkout and ended with exit status 0 after
-1 h 8 min. ``make handoff`` followed in the same checkout and passed after 2 min 28 s, with the same figures.
-
-In run ``release-1.0`` ``make signoff`` of commit df96460 ran in a clean checkout and ended with exit status 0 after
-1 h 37 min. ``make handoff`` followed in the same checkout at its first attempt and passed after 4 min 11 s, with
-flat worst slacks of 126.7 and 4.3 ps, equal to sign-off's.
-
-In run ``release-305401c`` ``make handoff`` ran after ``make signoff`` of commit 305401c in the same clean checkout.
-That sign-off gave the same figures as ``release-1.0``. The hand-off wrote every view and stopped at the read-back on
-two outputs::
-
-    FAIL handoff SS setup: 748 output ports of sign-off, 2 apart by 1 ps or more in the flat reading, such as evt_ready (210.507553 against 212.1)
-
-Sign-off gives each output port the slack of its clocked path: ``evt_ready`` +212.1 ps and ``res_valid`` +263.2 ps at
-SS. The flat reading took each port's worst path of any kind, and for these two outputs that is the core reset's
-path from ``rst_n`` under its maximum delay, +210.5 and +261.7 ps. On the layouts before, the reset's path lay above
-the clocked one, and the figures agreed by chance. The read-back session now takes, for each port, the worst path
-with a clock at both ends (``checks/handoff_timing.tcl``, commit 1858feb, which changes nothing else). In the same
-checkout, updated to that commit, ``make handoff`` then passed with the figures that ``release-1.0`` repeats.
-
-With the read-back of commit 1858feb the outputs' view less flat reaches -9.1 ps at SS in both runs, on
-``evt_ready``, whose clocked path the view holds beside the reset's arc.
-
-In the release run of commit feadf75 the first pass of ``make handoff`` stopped at the read-back too: the sessions
-read the handed-off constraints, which name each reference register by its instance pin, and the wrapper has no
-such pin (``STA-0130``). The read-back has read the mode's own constraints file since commit 5e0b650.
+In run ``release-1.2`` ``make signoff`` of commit c549d27 ran in a clean checkout and ended with exit status 0 after
+55 min. ``make handoff`` followed in the same checkout and passed after 2 min 40 s, reading back the top's
+functional views alone (within 10.5 ps at SS setup, 2.9 ps at FF hold), as in run ``release-1.1``. In run
+``release-1.0`` ``make handoff`` of commit df96460 passed after 4 min 11 s with flat worst slacks of 126.7 and 4.3 ps,
+equal to sign-off's.
