@@ -455,8 +455,10 @@ at SS). Raising ``scan_en`` after a capture does this at every core clock mux, a
 ring clock mux. A pulse that passes the clock tree shifts every chain by one bit. This was found from the netlist
 and has not been simulated.
 
-When the two instances share ``scan_clk``, their groups shift in pairs, and the shift IR figures below are for one
-instance. A chain that runs from one instance's ``scan_out`` into the other's ``scan_in`` is timed from both
+When the two instances share ``scan_clk``, their groups shift in pairs, offset by the skew between the two
+``scan_clk`` pins, and the shift IR figures below are for one instance. The shift views give the earliest and the
+latest insertion delay of ``scan_clk`` (group 0 and the last group), not the edge of each group between them, whose
+offsets from group 0 are in `Figures`_. A chain that runs from one instance's ``scan_out`` into the other's ``scan_in`` is timed from both
 instances' shift views. Its hold margin is the driving instance's shortest ``scan_clk`` to ``scan_out`` delay less
 the receiving instance's longest ``scan_in`` hold, plus the chip's wire delay, and the receiving instance's
 ``scan_clk`` pin may lag the driving one's by no more than that margin less the chip's hold uncertainty.
