@@ -320,14 +320,16 @@ The changes made while closing both levels were read against the requirements in
    * - 31
      - Each clock mux is ``(!select | test clock) & (select | functional clock)``, the select inverted into the
        first term. With both clocks stopped low, a rising select reaches the second term before the inverter
-       takes the first term low, so the mux output pulses high for about one inverter delay (``INVxp33``, about
-       24 ps at SS). Raising ``scan_en`` after a capture does this at every core clock mux, and raising
-       ``test_mode`` at every ring clock mux. A pulse that passes the clock tree would shift every chain by one
-       bit before the unload. Found from the netlist while the mux select was timed for the hand-off views;
-       not simulated.
+       takes the first term low, so the mux output pulses high for the inverter's delay or longer. Raising
+       ``scan_en`` after a capture does this at every core clock mux, and raising ``test_mode`` at every ring
+       clock mux. A pulse that passes the clock tree would shift every chain by one bit before the unload. Found
+       from the netlist while the mux select was timed for the hand-off views.
      - serious, open
      - Not changed in release 1.3, which changes no layout. A sum-of-products mux, ``(select & test clock) |
        (!select & functional clock)``, holds its output low whenever both clocks are low. The integration notes
        state the hazard.
-     - not covered: no timing check sees a hazard, and no simulation of the routed top has raised ``scan_en``
-       with the clocks stopped
+     - circuit simulation of every mux and its tree to the first register at SS, TT and FF with the timer's select
+       skews (run record Clock mux select pulse): the pulse dies at the first tree buffer or in the mux, with 27 ps
+       of window to spare at SS at group 0's core mux, and reaches registers only under a skew that gives shared
+       buffers two delays at once. No register was simulated, and the margin rests on one buffer between the two
+       select paths of group 0.

@@ -450,10 +450,11 @@ stops the clock of the mode low, waits out the hold, changes ``scan_en`` and wai
 
 The clock muxes have a hazard that no timing check shows (design review, row 31). Each core mux is built as
 ``(!select | scan clock) & (select | clk)``. With both clocks low, a rising select reaches the second term before
-the inverter takes the first term low, so the mux output may pulse high for about one inverter delay (about 24 ps
-at SS). Raising ``scan_en`` after a capture does this at every core clock mux, and raising ``test_mode`` at every
-ring clock mux. A pulse that passes the clock tree shifts every chain by one bit. This was found from the netlist
-and has not been simulated.
+the inverter takes the first term low, so the mux output pulses high. Raising ``scan_en`` after a capture does this
+at every core clock mux, and raising ``test_mode`` at every ring clock mux. A pulse that passed the clock tree
+would shift every chain by one bit. In a circuit simulation of every mux and its tree (run record Clock mux select
+pulse) the pulse dies at the first tree buffer or in the mux, with the least margin at group 0's core mux (27 ps
+of select skew at SS). No register was simulated, and the margin holds for this layout only.
 
 When the two instances share ``scan_clk``, their groups shift in pairs, offset by the skew between the two
 ``scan_clk`` pins, and the shift IR figures below are for one instance. The shift views give the earliest and the

@@ -68,8 +68,10 @@ Open items
   credits 16 cycles after the last result.
 - The model_cases run of the ECO's testbench simulates 577.9 us of its 600 us watchdog, so a further model case
   with its own counter read needs a longer watchdog.
-- Each clock mux is `(!select | test clock) & (select | functional clock)`, which may pulse when its select rises
-  with both clocks low, as when `scan_en` rises after a capture. Found from the netlist, not simulated, and not
+- Each clock mux is `(!select | test clock) & (select | functional clock)`, which pulses when its select rises with
+  both clocks low, as when `scan_en` rises after a capture. A circuit simulation of every mux and its tree
+  (`runs/clock_mux_glitch.rst`) shows the pulse dying at the first tree buffer, with 27 ps of margin at SS at group
+  0's core mux, and reaching registers only under a skew that gives shared buffers two delays at once. Not
   changed, since release 1.3 changes no layout (`doc/design_review.rst`, row 31).
 - The slice's functional views give the ports whose paths cross between `clk` and `ring_clk` (`scan_in[7:3]`,
   `scan_out[6:2]`) arcs that count `ring_clk`'s insertion, which the crossing's bound ignores. They are compared
