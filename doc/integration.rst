@@ -413,7 +413,7 @@ every flop then takes its scan input.
 ``test_mode`` and ``scan_en`` select the mode (specification, section Clocks, resets and modes) and must change
 only with every clock stopped low. Each clock mux passes its clock only while the select and the clock agree, so
 ``scan_en`` must also stay still while any group's delayed clock is high. The shift and capture views give this as
-the arcs of ``scan_en``, in ps at the smallest input slew of each table (run ``handoff-1.3-dev``).
+the arcs of ``scan_en``, in ps at the smallest input slew of each table (run ``release-1.3``).
 
 .. list-table::
    :header-rows: 1
@@ -536,9 +536,10 @@ shift run. The register files are counted with at least the specification's 2.0 
 Figures
 -------
 
-The figures below come from run ``release-1.2`` (``runs/runs.csv``): ``make signoff`` of commit c549d27,
-release 1.2, in a clean checkout, with the project's own checks, and ``make handoff`` after it in the same checkout,
-which passed. Release 1.1's figures are in ``runs/release_1_2.rst`` beside them.
+The figures below come from run ``release-1.3`` (``runs/runs.csv``): ``make signoff`` of commit 97d458c, release
+1.3, in a clean checkout, with the project's own checks, and ``make handoff`` after it in the same checkout, which
+passed. Release 1.3 changes no layout, and every sign-off figure equals release 1.2's. Release 1.1's figures are in
+``runs/release_1_2.rst`` beside them.
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +583,7 @@ which passed. Release 1.1's figures are in ``runs/release_1_2.rst`` beside them.
    * - static IR drop, shift, ``VDD`` and ``VSS`` (estimate)
      - 0.03% and 0.03%
      - 0.18% and 0.19%
-   * - hand-off read-back, view less flat, every port, mode and corner, setup and hold (run ``handoff-1.3-dev``)
+   * - hand-off read-back, view less flat, every port, mode and corner, setup and hold
      - -2.3 to +1.2 ps
      - -3.7 to +3.3 ps
 

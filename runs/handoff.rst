@@ -98,7 +98,7 @@ The views hold the following arcs at every corner.
      - 4
 
 Each view also holds the clock tree paths, minimum period and pulse width of its clock pins.
-``handoff/view_figures.py`` lists the arcs of chosen pins. The top's shift view at SS, from run ``handoff-1.3-dev``::
+``handoff/view_figures.py`` lists the arcs of chosen pins. The top's shift view at SS, from run ``release-1.3``::
 
     scan_clk max_clock_tree_path -: 1 arcs, 4754.1 to 5922.7 ps
     scan_clk min_clock_tree_path -: 1 arcs, 611.2 to 634.8 ps
@@ -119,7 +119,7 @@ picosecond from sign-off's (22.79 against 29.77 ps at one flop, 0.25 to 0.46 ps 
 delays), moved the mean from 421.50 to 421.40 ps, and so picked another register nearest the mean. The slow-corner
 files of release 1.2 differed from sign-off's reading in 1,495 budgets of the top's ``func`` mode.
 
-In run ``handoff-1.3-dev`` every file equals sign-off's reading::
+In run ``release-1.3`` every file equals sign-off's reading::
 
     PASS handoff sdc qpc_slice.func.slow.sdc: 564 budgets on 282 ports equal to build/signoff/qpc_slice_eco1/timing/func/SS
     PASS handoff sdc qpc_top.func.fast.sdc: 2996 budgets on 1498 ports equal to build/signoff/qpc_top_eco1/timing/func/FF
@@ -144,7 +144,7 @@ but no hold arc. A port whose worst flat path crosses between ``clk`` and ``ring
 that ignores the capture clock's latency, which no arc can hold, so it is compared on its worst path within one
 clock and listed with its crossing slack.
 
-Figures of run ``handoff-1.3-dev``, view less flat in ps:
+Figures of run ``release-1.3``, view less flat in ps, equal to those of the development run ``handoff-1.3-dev``:
 
 .. list-table::
    :header-rows: 1
@@ -236,6 +236,23 @@ file, so ``signoff.txt`` failed on it until the file that sign-off judged was pu
 12 min 6 s: 18 views and 18 constraints files, the read-back of 36 runs (3 min 51 s with six
 sessions at a time), the abstracts, streams and manifest (78 files, 532.6 MB). The new failure cases of ``make
 check-fail-cases`` took 1 min 2 s and failed as they must.
+
+Release run
+-----------
+
+In run ``release-1.3`` ``make signoff`` of commit 97d458c ran in a clean checkout with an empty ``build/`` and ended
+with exit status 0 after 52 min 44 s. ``make -j3 handoff`` followed in the same checkout at its first attempt and
+passed after 7 min 46 s (157 MB for the slice, 352 MB for the top), with the figures above. Its closing lines::
+
+    qpc_slice_eco1 PASS build/signoff/qpc_slice_eco1: 5 judged files unchanged
+    qpc_top_eco1 PASS build/signoff/qpc_top_eco1: 5 judged files unchanged
+    20578 duplicate shapes dropped in 191 of 248 cells
+    PASS qpc_top instances: 80677 of 80677 components of the DEF placed in the stream by name, cell, origin and orientation, 261970 unnamed via instances
+    PASS qpc_top lef: 0 failed
+    PASS manifest build/handoff/MANIFEST.tsv: 78 files of 2 levels, 532.6 MB
+
+In the same checkout ``make check-fail-cases`` ran for 5 min 40 s, and each of its 16 cases, the five new ones
+among them, failed on its bad input.
 
 Earlier release runs
 --------------------

@@ -198,3 +198,11 @@ through. Four checks are new, each seen to fail on its bad input.
      - 12 of 12 pass, 12 s
      - a patched copy whose sweep is one cycle shorter fails all 12 runs, ``evt_ready`` first high at edge 141
        against 142 (run by hand)
+
+Release 1.3 checks
+------------------
+
+Release 1.3 changes no layout. In run ``release-1.3`` ``make checks`` passed on the release's clean build with the
+figures of release 1.2 (flat setup +58.2 ps at SS and hold +6.1 ps at FF, stagger 929.0 and 454.2 ps, skew 40.2 and
+11.7 ps). The hand-off's checks (constraints, timing read-back, abstracts, streams and manifest) are recorded in
+``runs/handoff.rst``, and ``make check-fail-cases`` now holds 16 cases.

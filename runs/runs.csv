@@ -46,3 +46,5 @@ eco1-dev,qpc_top,GDS,128.8,0,6.2,,0,59254,"development build of release 1.2: rel
 release-1.2,qpc_slice,GDS,17.4,0,7.9,,0,10176,"make signoff of c549d27 (release 1.2) from a clean checkout, exit 0 after 55 min: qpc_slice_eco1 SIGNOFF PASS (30 passed), mutants 27/30; frozen: 29 cells added, 15 removed, 0 moved, 85 nets rerouted; functional worst +58.1 ps, forwarding loop +65.4 ps; IR 0.25% VDD, 0.25% VSS, shift 0.03%; 17209 placed cells; DEF and netlist equal to eco1-dev's; release 1.1's levels built, not signed off again"
 release-1.2,qpc_top,GDS,128.8,0,6.2,,0,59254,"make signoff of c549d27 (release 1.2) from a clean checkout, exit 0: qpc_top_eco1 SIGNOFF PASS (31 passed), mutants 27/30; top layout unchanged from release 1.1; IR 0.96% VDD, 1.21% VSS, shift 0.18%, 0.19%; every own check passed, flat setup +58.2 ps at SS, hold +6.1 ps at FF; make handoff passed in 2 min 40 s, make equiv-top and make check-fail-cases passed in the same checkout"
 handoff-1.3-dev,qpc_top,hand-off,,,,,,,"make handoff of the development build (release 1.2 databases) with the release 1.3 hand-off, passed in 12 min 6 s: 18 views and 18 constraints files, every budget equal to sign-off's; read-back of 36 runs, view less flat -2.3 to +1.2 ps (slice) and -3.7 to +3.3 ps (top), optimism at most 3.3 ps, flat equal to sign-off within 1 ps; LEF and GDS of both levels equal to their DEFs; 78 files, 532.6 MB"
+release-1.3,qpc_slice,GDS,17.4,0,7.9,,0,10176,"make signoff of 97d458c (release 1.3) from a clean checkout, exit 0 after 52 min 44 s: qpc_slice_eco1 SIGNOFF PASS (30 passed), figures equal to release-1.2 (record check passed); hand-off: 9 views and 9 constraints files, view less flat -2.3 to +1.2 ps at every mode and corner, LEF and GDS equal to the DEF"
+release-1.3,qpc_top,GDS,128.8,0,6.2,,0,59254,"make signoff of 97d458c (release 1.3) from a clean checkout, exit 0: qpc_top_eco1 SIGNOFF PASS (31 passed), figures equal to release-1.2; every own check passed, flat setup +58.2 ps at SS, hold +6.1 ps at FF; make -j3 handoff passed in 7 min 46 s (read-back -3.7 to +3.3 ps, every budget equal to sign-off's, GDS with each shape once, 78 files), make equiv-top and make check-fail-cases (16 cases) passed in the same checkout"

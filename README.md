@@ -10,14 +10,14 @@ receive parser's 576-bit payload bus from south to north. The block is built in 
 
 <img src="runs/qpc_top_route.png" alt="routed top level: four slices around the spine" width="600">
 
-The design is **signed off** at release 1.2 (commit c549d27): one `make signoff` from a clean checkout with an empty
-`build/` built both levels of release 1.1, the slice's functional ECO and the top around the ECO'd slice, and ended
-**SIGNOFF PASS** for both ECO configurations, `qpc_slice_eco1` and `qpc_top_eco1`, with every one of the project's
-own checks passed. `make handoff`, `make equiv-top` and `make check-fail-cases` passed in the same checkout (run
-`release-1.2` in `runs/runs.csv`). Release 1.3 changes no layout and hands over timing views of every level, mode
-and corner, constraints that hold at every corner, and checked abstracts and streams. Its hand-off figures below
-come from run `handoff-1.3-dev` on the development build of release 1.2's databases; its release run is open.
-Register-file paths, power and IR rest on the kit's typical-only register-file models and are estimates.
+The design is **signed off** at release 1.3 (commit 97d458c): one `make signoff` from a clean checkout with an empty
+`build/` built both levels of release 1.1, the slice's functional ECO of release 1.2 and the top around the ECO'd
+slice, and ended **SIGNOFF PASS** for both ECO configurations, `qpc_slice_eco1` and `qpc_top_eco1`, with release
+1.2's figures and every one of the project's own checks passed. `make handoff`, `make equiv-top` and `make
+check-fail-cases` passed in the same checkout (run `release-1.3` in `runs/runs.csv`). Release 1.3 changes no layout
+and hands over timing views of every level, mode and corner, constraints that hold at every corner, and checked
+abstracts and streams. Register-file paths, power and IR rest on the kit's typical-only register-file models and
+are estimates.
 
 Targets and results
 -------------------
@@ -47,7 +47,7 @@ Targets and results
 | event credits after a reset | every credit back once, whatever the sender's timing | 6 of 6 held at all 13 counts of two runs with a sender that spends each credit on arrival (release 1.1's RTL: 3 or 4) | `make checks` (ECO credit check), sign-off bench | met |
 | ECO against release 1.1 | ports equal under the old credit rule, layout frozen | slice equal on every port over 1,026,747 `clk` cycles; 29 cells added, 15 removed, 0 moved, 85 nets rerouted; the top's layout unchanged | `make checks` (ECO comparison, top unchanged), sign-off frozen, goals | met |
 | mutants | 85% of 30, 70% of 20 control | slice 90.0% and 90%, top 90.0% and 100% | sign-off mutants | met |
-| hand-off timing views | each level, mode and corner; every port within 15 ps of flat timing, none optimistic by more than 5 ps | 18 views; view less flat -2.3 to +1.2 ps (slice), -3.7 to +3.3 ps (top), setup and hold at SS, TT and FF | `make handoff` (read-back), `runs/handoff.rst`, run `handoff-1.3-dev` | met |
+| hand-off timing views | each level, mode and corner; every port within 15 ps of flat timing, none optimistic by more than 5 ps | 18 views; view less flat -2.3 to +1.2 ps (slice), -3.7 to +3.3 ps (top), setup and hold at SS, TT and FF | `make handoff` (read-back), `runs/handoff.rst` | met |
 | hand-off constraints | every port budget as sign-off applies it at each corner; slack within 1 ps of sign-off's | 18 files equal to sign-off's reading in every budget; no port 1 ps or more from sign-off | `make handoff` (constraints, read-back) | met |
 | abstracts and streams | LEF and GDS of each level equal to its DEF; each shape of the top's GDS once | both levels equal by pin, layer, rectangle, obstruction, instance and layer; 20,578 repeated shapes dropped | `make handoff` (abstracts, streams) | met |
 | coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.5% | sign-off coverage | met |
@@ -81,8 +81,6 @@ Open items
   three `evt_data` inputs are about 15 ps pessimistic, and their `ring_clk` tree tables lie up to 9.9 ps from the
   hand-off's.
 - The hand-off views have been read by OpenSTA alone.
-- The release run of release 1.3 (`make signoff`, `make handoff`, `make equiv-top` and `make check-fail-cases` in
-  one clean checkout) is open.
 
 Release
 -------
@@ -96,6 +94,18 @@ shape by shape, the top's GDS holds each shape once, its abstract obstructs M9 b
 manifest lists every file with its generator and digest. `runs/handoff.rst` records the checks and the causes found
 on the way. The integration notes say how the chip reads each view and constrains the resets, the test controls,
 the shared `scan_clk` of two instances and the payload bus.
+
+In a clean checkout of 97d458c, with an empty `build/`, `make signoff` ended with exit status 0 after 52 min 44 s:
+`qpc_slice_eco1` and `qpc_top_eco1` SIGNOFF PASS with release 1.2's figures, which the record check compares, and
+every own check passed. `make handoff` (`-j3`) followed in the same checkout and passed after 7 min 46 s, then `make
+equiv-top` (equivalent) and `make check-fail-cases`, which showed all 16 of the project's checks failing on their bad
+inputs. The table above comes from that run. Its check lines and verdicts are in `runs/signoff_release.rst`, and the
+hand-off's figures in `runs/handoff.rst`. The hand-off in `build/handoff` holds, for each level, the GDS (the top's
+with the ECO'd slice merged and each shape once), LEF abstract, Liberty and constraints of each mode at SS, TT and
+FF, final netlist, scan chain list, SPEF of each corner, and the static IR results of both workloads, with
+`MANIFEST.tsv` beside them. The integration notes (`doc/integration.rst`) describe the views and how to use them.
+The first release run, of 528d0cd, passed sign-off but stopped in `make checks`, because the new layout checks'
+make file redefined the layout targets check's macro; 4507f71 renamed them.
 
 Release 1.2 is commit c549d27. It corrects the slice's event credits after a reset sweep. Release 1.1 returned the 6
 initial credits on 6 fixed cycles, so a credit earned by an event that issued in one of them merged with a release
@@ -114,11 +124,7 @@ In a clean checkout of c549d27, with an empty `build/`, `make signoff` ended wit
 signed off again in that run. `make handoff` followed in the same checkout and passed: it wrote the views of release
 1.2 and read the top's abstract and Liberty back within the limits of `runs/handoff.rst`. In the same checkout `make
 equiv-top` proved the top's final netlist equivalent to its RTL, and `make check-fail-cases` showed each of the
-project's own checks failing on its bad input. The sign-off rows of the table above come from that run, and its
-check lines and verdicts are in `runs/signoff_release.rst`. The hand-off in `build/handoff` holds, for each level,
-the GDS (the top's with the ECO'd slice merged), LEF abstract, Liberty and constraints of each mode at SS, TT and
-FF, final netlist, scan chain list, SPEF of each corner, and the static IR results of both workloads, with
-`MANIFEST.tsv` beside them. The integration notes (`doc/integration.rst`) describe the views and how to use them.
+project's own checks failing on its bad input. Its check lines and verdicts are in `runs/signoff_release_1_2.rst`.
 
 Release 1.1 (commit 4042fb8, run `release-1.1`) set `WINDOW_DEPTH` to 6 and was the first release signed off at both
 levels. Its figures stay in `runs/runs.csv`, `runs/release_1_1.rst` and `runs/signoff_release_1_1.rst`. Release 1.0
