@@ -105,7 +105,9 @@ with the ECO'd slice merged and each shape once), LEF abstract, Liberty and cons
 FF, final netlist, scan chain list, SPEF of each corner, and the static IR results of both workloads, with
 `MANIFEST.tsv` beside them. The integration notes (`doc/integration.rst`) describe the views and how to use them.
 The first release run, of 528d0cd, passed sign-off but stopped in `make checks`, because the new layout checks'
-make file redefined the layout targets check's macro; 4507f71 renamed them.
+make file redefined the layout targets check's macro; 4507f71 renamed them. The commits after 97d458c add the
+simulation of the clock mux select pulse (`tests/cases/clock_mux_glitch`, `runs/clock_mux_glitch.rst`), documents
+and records, and change no input of the build.
 
 Release 1.2 is commit c549d27. It corrects the slice's event credits after a reset sweep. Release 1.1 returned the 6
 initial credits on 6 fixed cycles, so a credit earned by an event that issued in one of them merged with a release
