@@ -35,7 +35,7 @@ module INVx1_ASAP7_75t_R (
 
 endmodule
 
-module OA22x2_ASAP7_75t_R (
+module AO22x2_ASAP7_75t_R (
   input  logic A1,
   input  logic A2,
   input  logic B1,
@@ -43,6 +43,6 @@ module OA22x2_ASAP7_75t_R (
   output logic Y
 );
 
-  assign Y = (A1 | A2) & (B1 | B2);
+  assign Y = (A1 & A2) | (B1 & B2);
 
 endmodule

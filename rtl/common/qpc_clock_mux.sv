@@ -7,18 +7,19 @@ module qpc_clock_mux (
 
   logic select_n;
 
-  // kit cells, so that synthesis adds no consensus term (clk_0 | clk_1); that term puts each clock
+  // kit cells, so that synthesis adds no consensus term (clk_0 & clk_1); that term puts each clock
   // on two pins of the mux and costs every hold check through it the spread between them
-  // the select changes only while both clocks are stopped
+  // the sum of products (select & clk_1) | (!select & clk_0) stays low for any select edge while both
+  // clocks are low, and the select changes only while both clocks are stopped low
   INVx1_ASAP7_75t_R u_select_inverter (
     .A (select),
     .Y (select_n)
   );
 
-  OA22x2_ASAP7_75t_R u_mux (
-    .A1 (select_n),
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (select),
     .A2 (clk_1),
-    .B1 (select),
+    .B1 (select_n),
     .B2 (clk_0),
     .Y  (clk_out)
   );

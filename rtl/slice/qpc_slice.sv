@@ -133,6 +133,7 @@ module qpc_slice
   ) u_reset_sweep (
     .clk            (clk),
     .rst_n          (reset_n),
+    .event_waiting  (head_valid),
     .sweep_active   (sweep_active),
     .sweep_row      (sweep_row),
     .credit_release (credit_release)
