@@ -17,22 +17,22 @@ HANDOFF_CORNERS := slow fast typical
 # layout stage.
 built = $(abspath $(1))
 
-# release 1.2: the ECO'd slice in release 1.1's top, as their ECO configurations signed them off
-handoff_run = $(1)_eco1
-handoff_final = build/$(1)_eco1/final
-handoff_odb = $(if $(filter qpc_slice,$(1)),$(eco1_slice_results),$(call eco_results,$(1)))/6_final.odb
+# both levels as their sign-off runs judged them
+handoff_run = $(1)
+handoff_final = build/$(1)/final
+handoff_odb = $(call eco_results,$(1))/6_final.odb
 
 # corners of the views against sign-off's extractions
 signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(subst _SS_,_TT_,$(SLOW_LIBS))))
-slice_view = $(ECO1_SLICE)/views/qpc_slice_$(1).lib
+slice_view = build/qpc_slice/views/qpc_slice_$(1).lib
 
 # the libraries of each level at a corner, the slices by the views that the top's sign-off reads
 level_libs = $(call gate_libs,$(call corner_libs,$(2))) $(LIB_DIR)/fakeregfile_128x64.lib \
   $(if $(filter qpc_top,$(1)),$(LIB_DIR)/fakeregfile_64x64.lib $(call slice_view,$(2)))
 level_lefs = $(HANDOFF_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL SRAM,$(HANDOFF_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(HANDOFF_LEF_DIR)/fakeregfile_128x64.lef \
-  $(if $(filter qpc_top,$(1)),$(HANDOFF_LEF_DIR)/fakeregfile_64x64.lef $(ECO1_SLICE)/views/qpc_slice.lef)
+  $(if $(filter qpc_top,$(1)),$(HANDOFF_LEF_DIR)/fakeregfile_64x64.lef build/qpc_slice/views/qpc_slice.lef)
 signoff_spef = $(HANDOFF_SIGNOFF)/$(call handoff_run,$(1))/parasitics/$(call signoff_corner,$(2)).spef
 
 # The kit gives the clock gates' clock arc the condition (ENA) + (!ENA * SE), and with scan_en holding SE at 1
@@ -141,7 +141,7 @@ endif
 # They are resolved in the open timer on the final DEF, as in sign-off, because the router's timer puts the
 # clock arrivals a few tenths of a picosecond from sign-off's and picked other reference registers.
 $(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $$(call built,$$(call handoff_final,$(1))/$(1).def $$(call signoff_spef,$(1),$(3)) \
-  $(if $(filter qpc_top,$(1)),$$(call slice_view,$(3)) $(ECO1_SLICE)/views/qpc_slice.lef)) \
+  $(if $(filter qpc_top,$(1)),$$(call slice_view,$(3)) build/qpc_slice/views/qpc_slice.lef)) \
   $$(wildcard constraints/*.sdc) handoff/resolve_sdc.tcl $$(call level_seq,$(1),$(3)) $(HANDOFF_DIR)/$(1)/signoff.txt
 	@mkdir -p $(HANDOFF_LOGS)
 	LEFS="$$(call level_lefs,$(1))" LIBS="$$(call level_libs,$(1),$(3))" DEF=$$(call handoff_final,$(1))/$(1).def \
@@ -156,32 +156,32 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 # Every port budget of the handed-off constraints against sign-off's reading of the same mode and corner.
 # HANDOFF_SDC_RUNS names sign-off's run folder, with {level}, {mode} and {corner} (SS, TT, FF) filled in.
-HANDOFF_SDC_RUNS ?= $(HANDOFF_SIGNOFF)/{level}_eco1/timing/{mode}/{corner}
+HANDOFF_SDC_RUNS ?= $(HANDOFF_SIGNOFF)/{level}/timing/{mode}/{corner}
 .PHONY: check-handoff-sdc
 check-handoff-sdc:
 	python3 checks/handoff_sdc.py --handoff $(HANDOFF_DIR) --runs '$(HANDOFF_SDC_RUNS)' \
 	  --levels $(HANDOFF_LEVELS) --modes $(HANDOFF_MODES) --corners $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(call signoff_corner,$(corner)))
 
 # slice: layout and views as built, no view older than the layout
-$(HANDOFF_DIR)/qpc_slice/qpc_slice.gds: $(call built,$(ECO1_SLICE)/final/qpc_slice.gds) $(HANDOFF_DIR)/qpc_slice/signoff.txt
+$(HANDOFF_DIR)/qpc_slice/qpc_slice.gds: $(call built,build/qpc_slice/final/qpc_slice.gds) $(HANDOFF_DIR)/qpc_slice/signoff.txt
 	cp $< $@
 
-$(HANDOFF_DIR)/qpc_slice/qpc_slice.lef: $(call built,$(ECO1_SLICE)/views/qpc_slice.lef $(ECO1_SLICE)/final/qpc_slice.gds) $(HANDOFF_DIR)/qpc_slice/signoff.txt
-	test $< -nt $(ECO1_SLICE)/final/qpc_slice.gds || { echo "$< is older than the slice's layout"; exit 1; }
+$(HANDOFF_DIR)/qpc_slice/qpc_slice.lef: $(call built,build/qpc_slice/views/qpc_slice.lef build/qpc_slice/final/qpc_slice.gds) $(HANDOFF_DIR)/qpc_slice/signoff.txt
+	test $< -nt build/qpc_slice/final/qpc_slice.gds || { echo "$< is older than the slice's layout"; exit 1; }
 	cp $< $@
 
 # top: GDS holding the slice, and abstract
 top_odb = $(call eco_results,qpc_top)/6_final.odb
 
-$(HANDOFF_DIR)/qpc_top/qpc_top.gds: $(call built,$(ECO1_TOP)/final/qpc_top.gds $(ECO1_SLICE)/final/qpc_slice.gds) flow/common/merge_gds.py $(HANDOFF_DIR)/qpc_top/signoff.txt
+$(HANDOFF_DIR)/qpc_top/qpc_top.gds: $(call built,build/qpc_top/final/qpc_top.gds build/qpc_slice/final/qpc_slice.gds) flow/common/merge_gds.py $(HANDOFF_DIR)/qpc_top/signoff.txt
 	@mkdir -p $(HANDOFF_LOGS)
-	klayout -b -r flow/common/merge_gds.py -rd top=$(ECO1_TOP)/final/qpc_top.gds -rd block=$(ECO1_SLICE)/final/qpc_slice.gds \
+	klayout -b -r flow/common/merge_gds.py -rd top=build/qpc_top/final/qpc_top.gds -rd block=build/qpc_slice/final/qpc_slice.gds \
 	  -rd out=$@ > $(HANDOFF_LOGS)/qpc_top_gds.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/qpc_top_gds.log; rm -f $@; exit 1; }
 	grep -v '^dropped ' $(HANDOFF_LOGS)/qpc_top_gds.log
 
 # the abstract's supply pins are the whole M9 straps, where the bumps land
-$(HANDOFF_DIR)/qpc_top/qpc_top.lef: $(call built,$(top_odb) $(ECO1_TOP)/final/qpc_top.def) tools/abstract.tcl flow/common/abstract_supply.py $(HANDOFF_DIR)/qpc_top/signoff.txt
+$(HANDOFF_DIR)/qpc_top/qpc_top.lef: $(call built,$(top_odb) build/qpc_top/final/qpc_top.def) tools/abstract.tcl flow/common/abstract_supply.py $(HANDOFF_DIR)/qpc_top/signoff.txt
 	@mkdir -p $(HANDOFF_LOGS)
 	ODB=$(top_odb) LEF=$(HANDOFF_LOGS)/qpc_top_edges.lef $(LAYPNR) -exit -no_splash tools/abstract.tcl > $(HANDOFF_LOGS)/qpc_top_lef.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/qpc_top_lef.log; exit 1; }
-	python3 flow/common/abstract_supply.py $(ECO1_TOP)/final/qpc_top.def $(HANDOFF_LOGS)/qpc_top_edges.lef $@
+	python3 flow/common/abstract_supply.py build/qpc_top/final/qpc_top.def $(HANDOFF_LOGS)/qpc_top_edges.lef $@
