@@ -2,19 +2,13 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := help
 
-# release 1.2 sources: copies of rtl/, tb/ and checks/ with the functional ECO's patches applied
-ECO1_SRC := build/eco1/src
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-
 include tools/flow.mk
 include tools/flow_top.mk
 include tools/equiv.mk
-include tools/eco.mk
 include tools/handoff.mk
 -include model/model.mk
 include checks/checks.mk
 include checks/handoff_layout.mk
-include checks/eco.mk
 
 .PHONY: help synth-slice synth-top floorplan-slice floorplan-top gp-slice gp-top place-slice place-top \
   cts-slice route-slice gds-slice views-slice check-place-slice equiv-slice early-slice early-top check-layout-slice abstract-slice bench-slice bench-top ci
@@ -36,14 +30,10 @@ help:
 	@echo "early-slice early-top         early sign-off of constraints and taps"
 	@echo "power-files                   bump feed points of the top's IR analysis, from its floorplan (signoff/power)"
 	@echo "handoff                       views of both levels for integration (build/handoff), after signoff"
-	@echo "signoff                       release 1.2: both levels to GDS, the slice's ECO, sign-off of the ECO'd slice and"
-	@echo "                              the top around it (both IR workloads), and the project's own checks"
+	@echo "signoff                       both levels to GDS, sign-off of each in both IR workloads, slice first,"
+	@echo "                              and the project's own checks"
 	@echo "checks                        the project's own checks of the routed hierarchy (build/checks)"
 	@echo "check-fail-cases              each own check run once on a bad input, which it must fail"
-	@echo "eco-sources                   copies of rtl/, tb/ and checks/ with the ECO's patches (build/eco1/src)"
-	@echo "eco1-slice views-slice-eco1   release 1.2: the functional ECO of the routed slice and its views"
-	@echo "gds-top-eco1                  release 1.1's top streamed again with the ECO'd slice"
-	@echo "bench-slice-eco1 bench-top-eco1  lock, design and bench checks of the ECO configurations"
 	@echo "ci                            the checks of every landing"
 
 # synthesis
@@ -83,15 +73,8 @@ bench-slice:
 bench-top:
 	$(SIGNOFF) run signoff/qpc_top.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/qpc_top/bench
 
-# the ECO configurations of release 1.2, on the sources with the ECO's patches
-.PHONY: bench-slice-eco1 bench-top-eco1
-bench-slice-eco1: eco-sources
-	$(SIGNOFF) run signoff/qpc_slice_eco1.toml -j $(NUM_CORES) --only lock,design,bench --out build/qpc_slice_eco1/bench
-bench-top-eco1: eco-sources
-	$(SIGNOFF) run signoff/qpc_top_eco1.toml -j $(NUM_CORES) --only lock,design,bench --out build/qpc_top_eco1/bench
-
 # every step runs, and each one's log stays in build/ci
-CI_STEPS := bench-top bench-slice bench-top-eco1 bench-slice-eco1 check-eco-credit-case check-window-depth \
+CI_STEPS := bench-top bench-slice check-credit check-credit-case check-window-depth \
   check-place-slice equiv-slice early-slice early-top check-layout-slice
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \
@@ -105,46 +88,18 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# patched sources of release 1.2
-.PHONY: eco-sources
-eco-sources: $(ECO1_SRC)/applied
-
-$(ECO1_SRC)/inputs.sha256: FORCE
-	$(call sums,$(ECO1_PATCHES) $(shell find rtl tb checks -type f | sort))
-
-$(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha256
-	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/checks
-	cp -r rtl tb checks $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
-	printf '%s\n' $(ECO1_PATCHES) > $@
-
-# picture of the slice's ECO for the run records: added cells red, removed ones blue
-runs/qpc_slice_eco1.png: build/qpc_slice_eco1/final/qpc_slice.def eco/eco_image.py
-	python3 eco/eco_image.py build/qpc_slice/results/asap7/qpc_slice/eco/6_final.def $< build/qpc_slice_eco1/final/eco.ppm 900 \
-	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
-	convert build/qpc_slice_eco1/final/eco.ppm -colors 16 -strip $@
-
 # bump array of the top's IR analysis, from the die of its floorplan; the files are committed
 .PHONY: power-files
 power-files: build/qpc_top/floorplan/qpc_top.def
 	python3 signoff/power/bumps.py $<
 
-# release 1.2 from its RTL: both levels of release 1.1 to GDS, the slice's functional ECO, the sign-off command
-# on the ECO'd slice and on the top around it in both IR workloads, then the own checks of that hierarchy;
-# the slice first, because the top reads its views and its run
+# both levels from their RTL to GDS, the sign-off command on each in both IR workloads, then the own checks of
+# the hierarchy; the slice first, because the top reads its views and its run
 SIGNOFF_JOBS ?= 8
-.PHONY: signoff signoff-slice-eco1 signoff-top-eco1 signoff-slice signoff-top
+.PHONY: signoff signoff-slice signoff-top
 signoff:
-	$(MAKE) -k signoff-slice-eco1 signoff-top-eco1 checks
-signoff-slice-eco1: eco-sources eco1-slice views-slice-eco1
-	$(SIGNOFF) run signoff/qpc_slice_eco1.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/qpc_slice_eco1.toml -j $(SIGNOFF_JOBS) -D ir=shift --only power,ir --out build/signoff/qpc_slice_eco1_shift
-signoff-top-eco1: eco-sources gds-top-eco1 views-slice-eco1
-	python3 signoff/power/bumps.py build/qpc_top/floorplan/qpc_top.def --check
-	$(SIGNOFF) run signoff/qpc_top_eco1.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/qpc_top_eco1.toml -j $(SIGNOFF_JOBS) -D ir=shift --only power,ir --out build/signoff/qpc_top_eco1_shift
+	$(MAKE) -k signoff-slice signoff-top checks
 
-# release 1.1's levels, as signed off at that release
 signoff-slice: gds-slice views-slice
 	$(SIGNOFF) run signoff/qpc_slice.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/qpc_slice.toml -j $(SIGNOFF_JOBS) -D ir=shift --only power,ir --out build/signoff/qpc_slice_shift

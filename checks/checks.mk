@@ -10,25 +10,24 @@ check_libs = $(foreach vt,LVT RVT SLVT,\
   $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(CHECK_LIB_DIR)/fakeregfile_128x64.lib $(CHECK_LIB_DIR)/fakeregfile_64x64.lib
 
-# final layouts and parasitics of both levels: the ECO'd slice of release 1.2 in release 1.1's top
-SLICE_FINAL := build/qpc_slice_eco1/final
-TOP_FINAL := build/qpc_top_eco1/final
+# final layouts and parasitics of both levels
+SLICE_FINAL := build/qpc_slice/final
+TOP_FINAL := build/qpc_top/final
 SLICE_NETLIST ?= $(SLICE_FINAL)/qpc_slice.v
 TOP_NETLIST ?= $(TOP_FINAL)/qpc_top.v
-SLICE_SPEF_SS ?= build/signoff/qpc_slice_eco1/parasitics/SS.spef
-SLICE_SPEF_FF ?= build/signoff/qpc_slice_eco1/parasitics/FF.spef
-TOP_SPEF_SS ?= build/signoff/qpc_top_eco1/parasitics/SS.spef
-TOP_SPEF_FF ?= build/signoff/qpc_top_eco1/parasitics/FF.spef
+SLICE_SPEF_SS ?= build/signoff/qpc_slice/parasitics/SS.spef
+SLICE_SPEF_FF ?= build/signoff/qpc_slice/parasitics/FF.spef
+TOP_SPEF_SS ?= build/signoff/qpc_top/parasitics/SS.spef
+TOP_SPEF_FF ?= build/signoff/qpc_top/parasitics/FF.spef
 EXTRA_TCL ?=
 
 CHECK_MODES := func shift capture
 CHECK_CORNERS := SS FF
 
-.PHONY: checks check-top-unchanged check-eco-credit-case check-flat-timing check-scan-shift check-fourstate check-window-depth check-clocks check-layout-targets check-handoff check-fail-cases
+.PHONY: checks check-credit check-credit-case check-flat-timing check-scan-shift check-fourstate check-window-depth check-clocks check-layout-targets check-handoff check-fail-cases
 
 # make -k -j 2 checks runs two sessions at a time and reports every miss
-checks: check-flat-timing check-scan-shift check-fourstate check-window-depth check-clocks check-layout-targets check-top-unchanged \
-  check-eco-credit check-eco-compare check-eco-top-bench
+checks: check-flat-timing check-scan-shift check-fourstate check-window-depth check-clocks check-layout-targets check-credit
 
 # one session for each mode and corner
 flat_session = MODE=$(1) CORNER=$(2) LIBS="$(call check_libs,$(2))" SDC=constraints/qpc_top.$(1).sdc \
@@ -63,10 +62,13 @@ check-scan-shift:
 	  --models models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv --work $(CHECKS_DIR)/scan_shift/qpc_top || status=1; \
 	exit $$status
 
-# four-state run of the top's RTL from reset, with the slice files that the ECO patches
-FOURSTATE_FILES ?= $(ECO1_SRC)/rtl/slice/qpc_slice.sv $(ECO1_SRC)/rtl/slice/qpc_slice_reset_sweep.sv
-check-fourstate: eco-sources
-	@tools/fourstate.sh $(FOURSTATE_FILES)
+# four-state run of the top's RTL from reset
+check-fourstate:
+	@tools/fourstate.sh
+
+# the bench's slice-level credit check on the RTL
+check-credit:
+	@tools/credit.sh
 
 # the slice at window depth 6 against depth 8, every port on every cycle
 check-window-depth:
@@ -77,8 +79,8 @@ PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS := $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SLICE_DEF ?= $(SLICE_FINAL)/qpc_slice.def
 TOP_DEF ?= $(TOP_FINAL)/qpc_top.def
-SLICE_LEF ?= build/qpc_slice_eco1/views/qpc_slice.lef
-SLICE_SYNTH ?= build/qpc_slice_eco1/synth/qpc_slice.v
+SLICE_LEF ?= build/qpc_slice/views/qpc_slice.lef
+SLICE_SYNTH ?= build/qpc_slice/synth/qpc_slice.v
 
 # the top reads the slice's chain lengths and cell counts, so the slice runs first
 layout_run = LEVEL=$(1) WORK=$(CHECKS_DIR)/layout_targets DEF=$(2) LEFS="$(CHECK_LEFS) $(3)" \
@@ -91,14 +93,6 @@ check-layout-targets:
 	$(call layout_run,qpc_slice,$(SLICE_DEF),$(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef); \
 	$(call layout_run,qpc_top,$(TOP_DEF),$(PLATFORM_LEF_DIR)/fakeregfile_64x64.lef $(SLICE_LEF)); \
 	exit $$status
-
-# release 1.2's top against release 1.1's: the same database, and the same stream but for the slices in it
-TOP_DEF_BEFORE := build/qpc_top/results/asap7/qpc_top/eco/6_final.def
-top_unchanged = klayout -b -r checks/top_unchanged.py -rd def_now=$(TOP_DEF) -rd def_before=$(1) \
-  -rd gds_now=$(TOP_FINAL)/qpc_top.gds -rd gds_before=build/qpc_top/final/qpc_top.gds -rd block=qpc_slice
-
-check-top-unchanged:
-	@$(call top_unchanged,$(TOP_DEF_BEFORE))
 
 # read-back of both levels' hand-off views
 # Every view is timed in a wrapper with the mode's own constraints and set beside the final netlist,
@@ -124,10 +118,10 @@ readback_libs = $(foreach vt,RVT LVT SLVT,\
   $(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
   $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
   $(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
-  $(HANDOFF_SIGNOFF)/$(1)_eco1/liberty$(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
+  $(HANDOFF_SIGNOFF)/$(1)/liberty$(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
   $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz) \
   $(CHECK_LIB_DIR)/fakeregfile_128x64.lib $(if $(filter qpc_top,$(1)),$(CHECK_LIB_DIR)/fakeregfile_64x64.lib \
-  $(if $(filter view,$(3)),,build/qpc_slice_eco1/views/qpc_slice_$(4).lib))
+  $(if $(filter view,$(3)),,build/qpc_slice/views/qpc_slice_$(4).lib))
 readback_lefs = $(if $(filter view,$(2)),$(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef $(HANDOFF_DIR)/$(1)/$(1).lef,\
   $(CHECK_LEFS) $(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef \
   $(if $(filter qpc_top,$(1)),$(PLATFORM_LEF_DIR)/fakeregfile_64x64.lef $(HANDOFF_DIR)/qpc_slice/qpc_slice.lef))
@@ -147,7 +141,7 @@ readback_session = mkdir -p $(READBACK_DIR)/$(2); rm -f $(READBACK_DIR)/$(2)/$(3
   echo "seconds $$(( $$(date +%s) - start ))" >> $(READBACK_DIR)/$(2)/$(3)_$(4)_$(1).log
 
 readback_compare = LEVEL=$(1) MODE=$(2) CORNER=$(3) SIGNOFF_CORNER=$(call readback_signoff_corner,$(3)) \
-  SIGNOFF=$(HANDOFF_SIGNOFF)/$(1)_eco1 VIEW_REPORT=$(READBACK_DIR)/$(1)/$(2)_$(3)_view.tsv \
+  SIGNOFF=$(HANDOFF_SIGNOFF)/$(1) VIEW_REPORT=$(READBACK_DIR)/$(1)/$(2)_$(3)_view.tsv \
   FLAT_REPORT=$(READBACK_DIR)/$(1)/$(2)_$(3)_flat.tsv ROWS=$(READBACK_DIR)/$(1)/$(2)_$(3).rows \
   CROSSINGS=$(READBACK_DIR)/$(1)/$(2)_$(3).crossings \
   LOGS="$(READBACK_DIR)/$(1)/$(2)_$(3)_view.log $(READBACK_DIR)/$(1)/$(2)_$(3)_flat.log" \
@@ -205,10 +199,11 @@ check-fail-cases-handoff-timing:
 	  READBACK_DIR=$(READBACK_CASE_DIR) READBACK_RUNS=$(READBACK_CASE) READBACK_VIEW=$(READBACK_CASE_DIR)/qpc_slice_capture_fast.lib,handoff-timing); \
 	exit $$status
 
-# the credit check of release 1.2's bench on release 1.1's RTL, where it must fail
-check-eco-credit-case:
+# the credit check on the RTL with release 1.1's credit rule put back, where it must fail
+CREDIT_CASE := tests/cases/checks_credit/release_1_1_rule.patch
+check-credit-case:
 	@mkdir -p $(CASES_DIR); status=0; \
-	$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-eco-credit-release,eco-credit); \
+	$(call expect_failure,tools/credit.sh $(CREDIT_CASE),credit); \
 	exit $$status
 
 # every check on its bad input in tests/cases, where it must fail
@@ -233,11 +228,9 @@ check-fail-cases:
 	  SYNTH_NETLIST=build/qpc_slice/synth/qpc_slice.v LEFS="$(CHECK_LEFS) $(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef" \
 	  $(OPENROAD) checks/layout_targets.tcl,layout-targets); \
 	$(call expect_failure,$(call handoff_compare,tests/cases/checks_handoff/qpc_top.lef),handoff); \
-	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 338148 175231 ) ;/' $(TOP_DEF_BEFORE) > $(CASES_DIR)/qpc_top_resized.def; \
-	$(call expect_failure,$(call top_unchanged,$(CASES_DIR)/qpc_top_resized.def),top-unchanged); \
-	$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-eco-credit-release,eco-credit); \
+	$(call expect_failure,tools/credit.sh $(CREDIT_CASE),credit); \
 	$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-handoff-sdc \
-	  HANDOFF_SDC_RUNS='$(HANDOFF_SIGNOFF)/{level}_eco1/timing/{mode}/SS',handoff-sdc); \
+	  HANDOFF_SDC_RUNS='$(HANDOFF_SIGNOFF)/{level}/timing/{mode}/SS',handoff-sdc); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-fail-cases-handoff-timing || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-fail-cases-handoff-layout || status=1; \
 	exit $$status
