@@ -101,8 +101,11 @@ The three clocks are asynchronous to each other. The block has three modes, chos
      - ``clk``
 
 Every clock mux is in the top, behind the ``qpc_clock_mux`` wrapper, with one pair for each of the five shift
-groups. The wrapper instantiates an ``INVx1`` and an ``OA22x2`` of the kit, so synthesis keeps the mux as written and
-adds no term that puts one clock on two pins.
+groups. The wrapper instantiates an ``INVx1`` and an ``AO22x2`` of the kit, ``(select & test clock) | (!select &
+functional clock)``, so synthesis keeps the mux as written and adds no term that puts one clock on two pins. With
+both clocks low the output stays low for either select edge. Release 1.3 and earlier used an ``OA22x2``,
+``(!select | test clock) & (select | functional clock)``, whose output pulsed high for one inverter delay when the
+select rose with both clocks low.
 The core mux of group g selects the group's delayed ``scan_clk`` when ``test_mode`` and ``scan_en`` are both
 1, and ``clk`` otherwise. The ring mux sits behind it and selects the output of the core mux when ``test_mode`` is
 1, and ``ring_clk`` otherwise. A slice has only the clock ports ``clk`` and ``ring_clk`` and is clocked the same way
@@ -113,8 +116,9 @@ driven alike. The top's delay on a slice's ``clk`` pin, which aligns the slice's
 mode, sits below the branch to the ring mux, so the top also delays the ring mux's test input by whole buffers, as
 long as the ``ring_clk`` pin still arrives at or before the ``clk`` pin at the fast corner. The slice's hops from its
 ``clk`` tree to its ``ring_clk`` tree have the smaller hold margin, so the ``ring_clk`` pin is never the later one. The slice logic does not use ``test_mode`` and ``scan_in``,
-because scan is inserted after synthesis and the slice has no synchronizer for test mode to bypass. ``test_mode``
-and ``scan_en`` must change only while the clocks are stopped. In capture mode the ring logic runs on ``clk``, so it
+because scan is inserted after synthesis and the slice has no synchronizer for test mode to bypass. ``clk``,
+``ring_clk`` and ``scan_clk`` are stopped low at every edge of ``test_mode`` and of ``scan_en``, and ``scan_clk`` is
+stopped before ``scan_en`` falls. A select edge with a clock high would cut or stretch that clock's pulse. In capture mode the ring logic runs on ``clk``, so it
 is kept to one or two logic levels between registers. Events and results are processed normally in capture mode
 while the ring ports are held idle.
 
@@ -694,8 +698,8 @@ next edge, and ``evt_credit`` carries one credit per pulse, so the two must not 
 therefore returns exactly once, and a sender may spend a credit on the edge after it arrives. Release 1.1 stepped
 through the 6 initial credits on fixed cycles, so a credit earned by an issue in one of them was lost and the
 slice kept 5 credits or fewer until its next reset. Its top was safe only because it sends nothing until all 6 have
-returned, as it still does. Release 1.2 corrects the slice by an ECO of its routed database, described under
-Functional ECO.
+returned, as it still does. Release 1.2 corrected the slice by an ECO of its routed database; from release 2.0 the
+rule is in the slice's RTL (``qpc_slice_reset_sweep``).
 
 Landing FIFO and result credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1008,21 +1012,25 @@ figure.
      - 86 mW
      - 8.8 mW
 
-Functional ECO
---------------
+Releases
+--------
 
-Release 1.2 changes the slice after its partition was signed off, by an ECO on release 1.1's routed slice. The
-frozen design's RTL, testbench, constraints and scripts stay as they are, so the build still gives release 1.1's
-databases. The RTL change and the testbench's new checks are patches in ``eco/``, applied to copies of the sources.
-While initial credits are due, the reset sweep's step counter holds and ``credit_release`` stays low in every
-cycle with ``head_valid`` high. This changes the next state of the 8 step registers and of ``evt_credit``, and of
-no other register. The patched RTL is synthesized again with the slice's settings. Both netlists are simulated
-with the same random register values, which finds the 9 registers whose next state changed and, inside their new
-cones, the nets that the routed netlist already has (the issue logic among them). The rest of those cones is
-taken into the routed database: 29 gates are added, 15 gates of the old cones are removed, and every other cell
-keeps its place. The new gates go to free sites beside their loads, and only the nets whose pins changed are
-routed again. The ECO uses all layers, because the slice carries no spare cells. The top's own layout does not
-change. It is signed off again with the ECO'd slice's views and GDS.
+Release 1.2 changed the slice after its partition was signed off, by an all-layer ECO on release 1.1's routed slice
+(29 gates added, 15 removed, no cell moved), because the slice carried no spare cells. Its RTL change and testbench
+checks were patches beside the frozen sources. Release 2.0 is a new base: both levels are built again from RTL with
+the credit rule in the slice RTL, the sum-of-products clock mux and spare cells in both levels. Releases 1.0 to 1.3
+build from their own commits.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries spare groups for metal-only changes. A group is 3 ``AO22``, 2 ``NAND2``, 2 ``NOR2``, 2 ``INV``,
+1 ``AND3``, 1 ``OA21``, 1 ``BUF`` and 1 scan flip-flop, all RVT at x1 or x2 drive, with two tie cells that hold
+every gate input (at most 24 loads each). Outputs are open and the cells are fixed. The flip-flop is clocked by
+``clk`` through the clock tree, with D, SI and SE tied, and is in no scan chain, so a change that uses it leaves the
+tree as it is. Groups stand on a grid of about 16 um over each level's own logic, off macro halos, channels and bus
+stages, inserted after global placement. A change the size of release 1.2's (29 gates, 9 of them ``AO22``) finds
+every gate it needs within about 30 um.
 
 Decisions from the protocol models
 ----------------------------------
