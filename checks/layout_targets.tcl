@@ -108,8 +108,8 @@ if {$level eq "qpc_slice"} {
   set ratio [expr {$width / $height}]
   verdict [expr {abs($ratio - 1.6) <= 0.08}] [format "outline ratio %.3f, 1.6 within 5%%" $ratio]
 
-  # starting utilization: the synthesized cells, each flop as the scan flop that the floorplan swaps in, and the
-  # macros over the core
+  # starting utilization: the synthesized cells, each flop as the scan flop that the floorplan swaps in, the spare
+  # cells and the macros over the core
   set synthesized 0.0
   set netlist [open $::env(SYNTH_NETLIST)]
   set counted 0
@@ -124,9 +124,17 @@ if {$level eq "qpc_slice"} {
     }
   }
   close $netlist
+  set spares 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set synthesized [expr {$synthesized + [master_area [$inst getMaster]]}]
+      incr spares
+    }
+  }
   set starting [expr {100.0 * ($synthesized + $macro_area) / $core_area}]
   verdict [expr {$counted > 0 && abs($starting - 53.0) <= 2.0}] \
-    [format "starting utilization %.1f%% (%d synthesized cells with scan flops, %.0f um2), 53%% within 2 points" $starting $counted $synthesized]
+    [format "starting utilization %.1f%% (%d synthesized cells with scan flops and %d spare cells, %.0f um2), 53%% within 2 points" \
+    $starting $counted $spares $synthesized]
 }
 
 if {$level eq "qpc_top"} {
