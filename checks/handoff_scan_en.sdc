@@ -8,13 +8,14 @@ set_input_delay 0 -clock $mode_clock [get_ports scan_en]
 set ::added_ports [get_ports scan_en]
 
 # clock mux selects
-# The views check both select pins (A1, B1) of each core clock mux against the high phase of the clock input
-# that the mode passes (A2 in shift, B2 in capture). This timer infers no gating check on the cell, so the
-# flat reading declares the same checks as data checks. A data check is zero-cycle, so the multicycles put
-# setup on the next rising edge and hold on the falling edge before the launch, as a view's setup_rising and
-# hold_falling arcs are read. The timer warns that the select pins are no endpoints, and applies both.
+# The views check both select pins (A1, B1) of each core clock mux, an AO22 found by instance path, against the
+# high phase of the clock input that the mode passes (A2 in shift, B2 in capture). This timer infers no gating
+# check on the cell, so the flat reading declares the same checks as data checks. A data check is zero-cycle, so
+# the multicycles put setup on the next rising edge and hold on the falling edge before the launch, as a view's
+# setup_rising and hold_falling arcs are read. The timer warns that the select pins are no endpoints, and applies
+# both.
 set slices [get_cells -quiet -filter "ref_name == qpc_slice" *]
-set clock_muxes [get_cells -quiet -hierarchical -filter "ref_name =~ OA22*" *u_core_clock_mux.u_mux]
+set clock_muxes [get_cells -quiet -hierarchical *u_core_clock_mux.u_mux]
 set expected_muxes [expr {$::env(SIDE) eq "flat" && [llength $slices] ? [llength $slices] + 1 : 0}]
 if {[llength $clock_muxes] != $expected_muxes} {
   error "$::env(SIDE) reading: [llength $clock_muxes] core clock muxes for [llength $slices] slices"

@@ -5,11 +5,12 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay -clock [lindex [all_clocks] 0] 0 [get_ports scan_en]
 
 # clock mux selects
-# With its other clock input held low, each core clock mux passes select AND clock, so a select change while
-# that clock is high cuts or adds an edge. The router reads A1 alone as an OR with A2 and would check the low
-# phase, so -high makes it check both select pins (A1, B1) against the high phase.
+# Each core clock mux is an AO22 whose select pins A1 and B1 take shift_mode and its inverse. With the other clock
+# input held low it passes select AND clock, so a select change while that clock is high cuts or adds an edge.
+# The muxes are found by instance path, one per shift group, and -high checks both select pins against the high
+# phase of the clock that the mode passes (A2 in shift, B2 in capture).
 set slices [get_cells -quiet -filter "ref_name == qpc_slice" *]
-set clock_muxes [get_cells -quiet -hierarchical -filter "ref_name =~ OA22*" *u_core_clock_mux.u_mux]
+set clock_muxes [get_cells -quiet -hierarchical *u_core_clock_mux.u_mux]
 if {[llength $clock_muxes] != ([llength $slices] ? [llength $slices] + 1 : 0)} {
   error "[llength $clock_muxes] core clock muxes for [llength $slices] slices"
 }
