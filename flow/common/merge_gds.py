@@ -95,22 +95,24 @@ def drop_duplicates(layout, cell, index, spare):
 
 judged = pya.Layout()
 judged.read(top)
-block_layout = pya.Layout()
-block_layout.read(block)
-name = block_layout.top_cell().name
 
-# the slice's cells as the top holds them
-if judged.cell(name) is None or judged.cell(name).is_empty():
-    raise RuntimeError(f"{top} holds no layout of {name}")
-block_cells = [block_layout.top_cell()] + [block_layout.cell(index) for index in block_layout.top_cell().called_cells()]
-found = compare(judged, block_layout, block_cells)
-if found:
-    raise RuntimeError(f"{name} in {top} is not the one in {block}: {', '.join(found[:3])}")
-print(f"{name}: {len(block_cells)} cells equal to {block}")
+# the block's cells as the top holds them, where a block is given
+block = globals().get("block")
+if block:
+    block_layout = pya.Layout()
+    block_layout.read(block)
+    name = block_layout.top_cell().name
+    if judged.cell(name) is None or judged.cell(name).is_empty():
+        raise RuntimeError(f"{top} holds no layout of {name}")
+    block_cells = [block_layout.top_cell()] + [block_layout.cell(index) for index in block_layout.top_cell().called_cells()]
+    found = compare(judged, block_layout, block_cells)
+    if found:
+        raise RuntimeError(f"{name} in {top} is not the one in {block}: {', '.join(found[:3])}")
+    print(f"{name}: {len(block_cells)} cells equal to {block}")
 
 # drop exact duplicates within each cell
-# The flow reads the kit's cells and the slice's GDS into one layout by cell name, so every cell
-# that both carry holds each shape twice. The kit's own cells repeat some shapes as well.
+# At the top the flow reads the kit's cells and the slice's GDS into one layout by cell name, so every
+# cell that both carry holds each shape twice. The kit's own cells repeat some shapes as well.
 layout = pya.Layout(True)
 layout.read(top)
 found = {cell.cell_index(): duplicates(layout, cell) for cell in layout.each_cell()}
