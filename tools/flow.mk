@@ -50,8 +50,8 @@ eco_results = build/$(1)/results/asap7/$(1)/eco
 eco_args = FLOW_VARIANT=eco ROUTED_ODB=$(call orfs_results,$(1))/6_final.odb ECO_HOLD_REPAIR_ARGS=-hold_missed_only
 eco_clean = rm -rf $(foreach dir,results logs reports objects,build/$(1)/$(dir)/asap7/$(1)/eco)
 
-# scripts that run after the layout, left out of its stamps: the ECO, the views and the GDS check
-layout_excluded := flow/common/eco.tcl flow/common/merge_gds.py flow/common/abstract_supply.py flow/%/views.tcl flow/%/views.sdc
+# scripts that run after the layout, left out of its stamps: the ECO, the GDS merge and the abstract's supply pins
+layout_excluded := flow/common/eco.tcl flow/common/merge_gds.py flow/common/abstract_supply.py
 
 # the top's floorplan waits for the placed slice's abstract; flow_top.mk adds the routed slice's views, which the top reads
 qpc_top_views := build/qpc_slice/abstract/qpc_slice.lef
@@ -164,27 +164,25 @@ $(slice_eco_results)/6_final.odb: $(slice_results)/6_final.odb $(call script_sta
 	$(slice_orfs) $(call eco_args,qpc_slice) do-6_report do-gds > build/qpc_slice/final/eco_finish.log 2>&1 \
 	  || { tail -30 build/qpc_slice/final/eco_finish.log; exit 1; }
 
-build/qpc_slice/final/qpc_slice.gds: $(slice_eco_results)/6_final.odb
+# The stream is written with each shape once, as it is handed off. The kit's cell layouts repeat some shapes,
+# and KLayout drops those repeats and proves every cell equal to the flow's stream.
+merge_gds = klayout -b -r flow/common/merge_gds.py -rd top=$(1) $(if $(3),-rd block=$(3)) -rd out=$(2) > $(4) 2>&1 \
+  || { tail -5 $(4); rm -f $(2); exit 1; }; grep -v '^dropped ' $(4)
+
+build/qpc_slice/final/qpc_slice.gds: $(slice_eco_results)/6_final.odb $(call script_stamp,flow/common/merge_gds.py)
 	cp $(slice_eco_results)/6_final.def build/qpc_slice/final/qpc_slice.def
 	cp $(slice_eco_results)/6_final.v build/qpc_slice/final/qpc_slice.v
-	cp $(slice_eco_results)/6_final.gds $@
+	$(call merge_gds,$(slice_eco_results)/6_final.gds,$@,,build/qpc_slice/final/gds.log)
 	cp build/qpc_slice/reports/asap7/qpc_slice/eco/scan_chains_final.txt build/qpc_slice/final/scan_chains.txt
 
 build/qpc_slice/final/qpc_slice.def: build/qpc_slice/final/qpc_slice.gds
 
-# hand-off views of the routed slice, one corner a session
-slice_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(LIB_DIR)/fakeregfile_128x64.lib
+# the routed slice's abstract; its Liberty views come from the hand-off's rules
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 
 build/qpc_slice/views/qpc_slice.lef: build/qpc_slice/final/qpc_slice.gds $(call script_stamp,tools/abstract.tcl)
 	@mkdir -p $(@D)
 	ODB=$(slice_eco_results)/6_final.odb LEF=$@ $(LAYPNR) -exit -no_splash tools/abstract.tcl > build/qpc_slice/views/lef.log 2>&1
-
-build/qpc_slice/views/qpc_slice_%.lib: build/qpc_slice/final/qpc_slice.gds $(call script_stamp,flow/qpc_slice/views.tcl flow/qpc_slice/views.sdc)
-	@mkdir -p $(@D)
-	TIMING_VIEWS=1 ODB=$(slice_eco_results)/6_final.odb CORNER=$* LIBS="$(call slice_corner_libs,$*)" \
-	  SDC=flow/qpc_slice/views.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules LIB=$@ \
-	  $(LAYPNR) -exit -no_splash flow/qpc_slice/views.tcl > build/qpc_slice/views/$*.log 2>&1 || { tail -20 build/qpc_slice/views/$*.log; exit 1; }
 
 # picture of the routed slice for the run records
 slice_image_lefs := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

@@ -7,9 +7,9 @@ top_orfs = $(call orfs,qpc_top) GRT_HOLD_REPAIR_ARGS=-hold_missed_only \
   -o $(top_results)/1_2_yosys.v -o $(top_results)/1_2_yosys.sdc
 TOP_ROUTE_CORES := 8
 
-# the top reads the routed slice's views, its chain list and its GDS
-qpc_top_views := build/qpc_slice/views/qpc_slice.lef build/qpc_slice/views/qpc_slice_slow.lib \
-  build/qpc_slice/views/qpc_slice_fast.lib build/qpc_slice/final/qpc_slice.gds build/qpc_slice/final/scan_chains.txt
+# the top reads the routed slice's abstract, its free views, its chain list and its GDS
+qpc_top_views := build/qpc_slice/views/qpc_slice.lef $(foreach corner,slow typical fast,build/qpc_slice/views/qpc_slice_free_$(corner).lib) \
+  build/qpc_slice/final/qpc_slice.gds build/qpc_slice/final/scan_chains.txt
 build/qpc_top/floorplan/inputs.sha256: $(qpc_top_views)
 
 .PHONY: cts-top grt-top route-top gds-top signoff-layout-top
@@ -49,37 +49,30 @@ $(top_eco_results)/6_final.odb: $(top_results)/6_final.odb $(call script_stamp,f
 	$(top_orfs) $(call eco_args,qpc_top) do-6_report do-gds > build/qpc_top/final/eco_finish.log 2>&1 \
 	  || { tail -30 build/qpc_top/final/eco_finish.log; exit 1; }
 
-build/qpc_top/final/qpc_top.gds: $(top_eco_results)/6_final.odb
+# the stream that sign-off judges and the hand-off ships, with the slice proved equal to its own
+build/qpc_top/final/qpc_top.gds: $(top_eco_results)/6_final.odb $(call script_stamp,flow/common/merge_gds.py)
 	cp $(top_eco_results)/6_final.def build/qpc_top/final/qpc_top.def
 	cp $(top_eco_results)/6_final.v build/qpc_top/final/qpc_top.v
-	cp $(top_eco_results)/6_final.gds $@
+	$(call merge_gds,$(top_eco_results)/6_final.gds,$@,build/qpc_slice/final/qpc_slice.gds,build/qpc_top/final/gds.log)
 	cp build/qpc_top/reports/asap7/qpc_top/eco/scan_chains_final.txt build/qpc_top/final/scan_chains.txt
 	cp build/qpc_top/reports/asap7/qpc_top/eco/clock_arrivals_final.txt build/qpc_top/final/clock_arrivals.txt
 
 build/qpc_top/final/qpc_top.def: build/qpc_top/final/qpc_top.gds
 
-# The top's sign-off judges clock slew at the typical corner, which the slice's views leave out,
-# so a typical view is written here the way the slice writes its own.
-build/qpc_top/slice_views/qpc_slice_typical.lib: build/qpc_slice/final/qpc_slice.gds $(call script_stamp,flow/qpc_slice/views.tcl flow/qpc_slice/views.sdc)
-	@mkdir -p $(@D)
-	TIMING_VIEWS=1 ODB=$(slice_eco_results)/6_final.odb CORNER=typical LIBS="$(subst _SS_,_TT_,$(SLOW_LIBS)) $(LIB_DIR)/fakeregfile_128x64.lib" \
-	  SDC=flow/qpc_slice/views.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules LIB=$@ \
-	  $(LAYPNR) -exit -no_splash flow/qpc_slice/views.tcl > build/qpc_top/slice_views/typical.log 2>&1 || { tail -20 build/qpc_top/slice_views/typical.log; exit 1; }
-
 # timing, clocks and layout checks of the routed top; drc, lvs and power run with the whole sign-off
-signoff-layout-top: build/qpc_top/final/qpc_top.gds build/qpc_top/slice_views/qpc_slice_typical.lib
+signoff-layout-top: build/qpc_top/final/qpc_top.gds
 	$(SIGNOFF) run signoff/qpc_top.toml -j $(NUM_CORES) --only slack,electrical,clocks,placement,routing,macros,grid \
 	  --out build/qpc_top/signoff
 
 # group arrivals, functional skew and shift stagger of the routed top, one corner a session
 top_corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(LIB_DIR)/fakeregfile_64x64.lib \
-  build/qpc_slice/views/qpc_slice_$(1).lib
+  build/qpc_slice/views/qpc_slice_free_$(1).lib
 
 .PHONY: clocks-top
 clocks-top: build/qpc_top/final/clock_arrivals_slow.txt build/qpc_top/final/clock_arrivals_fast.txt
 
 build/qpc_top/final/clock_arrivals_%.txt: build/qpc_top/final/qpc_top.gds $(call script_stamp,flow/qpc_top/clock_report.tcl)
-	ODB=$(top_eco_results)/6_final.odb LIBS="$(call top_corner_libs,$*)" SLICE_LIB=build/qpc_slice/views/qpc_slice_$*.lib \
+	ODB=$(top_eco_results)/6_final.odb LIBS="$(call top_corner_libs,$*)" SLICE_LIB=build/qpc_slice/views/qpc_slice_free_$*.lib \
 	  SDC=build/qpc_top/synth/qpc_top.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules REPORT=$@ \
 	  $(LAYPNR) -exit -no_splash flow/qpc_top/clock_report.tcl > build/qpc_top/final/clocks_$*.log 2>&1 || { tail -20 build/qpc_top/final/clocks_$*.log; exit 1; }
 

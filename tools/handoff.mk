@@ -25,7 +25,7 @@ handoff_odb = $(call eco_results,$(1))/6_final.odb
 # corners of the views against sign-off's extractions
 signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(subst _SS_,_TT_,$(SLOW_LIBS))))
-slice_view = build/qpc_slice/views/qpc_slice_$(1).lib
+slice_view = build/qpc_slice/views/qpc_slice_free_$(1).lib
 
 # the libraries of each level at a corner, the slices by the views that the top's sign-off reads
 level_libs = $(call gate_libs,$(call corner_libs,$(2))) $(LIB_DIR)/fakeregfile_128x64.lib \
@@ -59,7 +59,7 @@ signoff_judged = python3 -c 'import hashlib, json, os, sys; \
 handoff_ir = $(foreach workload,func shift,$(foreach net,VDD VSS,$(foreach kind,voltage.csv current.csv log,ir/$(workload)/$(net).$(kind))))
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,signoff.txt $(1).gds $(1).lef $(1).v $(1).scan_chains.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode)_$(corner).lib $(1).$(mode).$(corner).sdc)) \
-  $(handoff_ir))
+  $(if $(filter qpc_slice,$(1)),$(foreach corner,$(HANDOFF_CORNERS),qpc_slice_free_$(corner).lib)) $(handoff_ir))
 handoff_views = $(foreach corner,$(HANDOFF_CORNERS),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
   $(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).lib)))
 
@@ -82,6 +82,10 @@ $(HANDOFF_DIR)/$(1)/signoff.txt: $$(call built,$(HANDOFF_SIGNOFF)/$$(call handof
 
 $(HANDOFF_DIR)/$(1)/$(1).v: $$(call built,$$(call handoff_final,$(1))/$(1).v) $(HANDOFF_DIR)/$(1)/signoff.txt
 	cp $$< $$@
+
+# the stream that sign-off judged, byte for byte
+$(HANDOFF_DIR)/$(1)/$(1).gds: $$(call built,$$(call handoff_final,$(1))/$(1).gds) handoff/judged_copy.py $(HANDOFF_DIR)/$(1)/signoff.txt
+	python3 handoff/judged_copy.py $(HANDOFF_SIGNOFF)/$$(call handoff_run,$(1))/report.json $$(call handoff_final,$(1))/$(1).gds $$@
 
 # each chain's length, inversions and ends, as the layout wrote them beside the final netlist
 $(HANDOFF_DIR)/$(1)/$(1).scan_chains.txt: $$(call built,$$(call handoff_final,$(1))/scan_chains.txt) $(HANDOFF_DIR)/$(1)/signoff.txt
@@ -116,11 +120,37 @@ view_constraints = constraints/$(1).$(2).sdc $(if $(filter qpc_slice,$(1)),$(if 
 # drives A2 and A3 of one AO32, that took 14 ps off the early data path at SS and put their hold arcs 15 ps
 # above the flat reading, so the views are timed arc by arc.
 HANDOFF_TIMER := set_joint_inputs 0
-view_session = TIMER_SETTINGS="$(HANDOFF_TIMER)" TIMING_VIEWS=1 ODB=$(call handoff_odb,$(1)) LIBS="$(call level_libs,$(1),$(3))" SPEF=$(call signoff_spef,$(1),$(3)) \
+view_session = TIMER_SETTINGS="$(HANDOFF_TIMER)" TIMING_VIEWS=1 ODB=$(call handoff_odb,$(1)) LIBS="$(call level_libs,$(1),$(3))" \
+  SPEF=$(or $(strip $(7)),$(call signoff_spef,$(1),$(3))) \
   SDC="$(strip $(4))" LIBRARY=$(1)_$(2)_$(3) CELL=$(1) LIB=$(strip $(5)) \
   $(LAYPNR) -threads $(HANDOFF_THREADS) -exit -no_splash handoff/timing_view.tcl > $(strip $(6)) 2>&1 || { tail -20 $(strip $(6)); rm -f $(5); exit 1; }
 # each view read back by the open timer, which must give no warning
 view_read = LIB=$(1) $(HANDOFF_STA) handoff/read_view.tcl > $(2) 2>&1 && ! grep -i 'warning\|error' $(2) || { cat $(2); rm -f $(1); exit 1; }
+
+# one slice view for all modes
+# The top's layout and sign-off load one slice Liberty per corner in every mode. It is written as the per-mode
+# views are, from the functional constraints with test_mode and scan_en free, so that scan_en has its setup and
+# hold arcs against both clocks. Its parasitics come from an extraction-only run of the slice's sign-off, which
+# writes the same SPEF files as the whole run, so the top's layout need not wait for that run.
+SLICE_EXTRACTION := build/qpc_slice/extraction
+extraction_spef = $(SLICE_EXTRACTION)/parasitics/$(call signoff_corner,$(1)).spef
+free_constraints := constraints/qpc_slice.func.sdc handoff/test_free.sdc
+
+$(SLICE_EXTRACTION)/report.json: build/qpc_slice/final/qpc_slice.gds
+	$(SIGNOFF) run signoff/qpc_slice.toml -j $(HANDOFF_THREADS) --only parasitics --out $(SLICE_EXTRACTION) > $(SLICE_EXTRACTION).log 2>&1 \
+	  || { tail -20 $(SLICE_EXTRACTION).log; exit 1; }
+	grep -q '^PASS  parasitics' $(SLICE_EXTRACTION).log || { cat $(SLICE_EXTRACTION).log; exit 1; }
+
+define free_view
+$(call slice_view,$(1)): build/qpc_slice/final/qpc_slice.gds $(SLICE_EXTRACTION)/report.json \
+  $$(wildcard constraints/*.sdc) handoff/test_free.sdc handoff/timing_view.tcl handoff/read_view.tcl $$(call level_seq,qpc_slice,$(1))
+	@mkdir -p $$(@D)
+	$$(call view_session,qpc_slice,free,$(1),$(free_constraints),$$@,build/qpc_slice/views/free_$(1).log,$$(call extraction_spef,$(1)))
+	$$(call view_read,$$@,build/qpc_slice/views/free_$(1)_read.log)
+	grep -q 'timing_type : hold_rising' <(sed -n '/pin("scan_en")/,/^    }/p' $$@) || { echo "$$@: scan_en has no hold arc"; rm -f $$@; exit 1; }
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call free_view,$(corner))))
 
 define handoff_view
 $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).lib: $$(call built,$$(call handoff_odb,$(1)) $$(call signoff_spef,$(1),$(3)) $(if $(filter qpc_top,$(1)),$$(call slice_view,$(3)))) \
@@ -162,22 +192,20 @@ check-handoff-sdc:
 	python3 checks/handoff_sdc.py --handoff $(HANDOFF_DIR) --runs '$(HANDOFF_SDC_RUNS)' \
 	  --levels $(HANDOFF_LEVELS) --modes $(HANDOFF_MODES) --corners $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(call signoff_corner,$(corner)))
 
-# slice: layout and views as built, no view older than the layout
-$(HANDOFF_DIR)/qpc_slice/qpc_slice.gds: $(call built,build/qpc_slice/final/qpc_slice.gds) $(HANDOFF_DIR)/qpc_slice/signoff.txt
-	cp $< $@
+# The slice's free views are shipped as the top's sign-off read them, and their extraction-only parasitics
+# must equal those of the slice's whole sign-off run.
+$(HANDOFF_DIR)/qpc_slice/qpc_slice_free_%.lib: $(call built,$(call slice_view,%) $(HANDOFF_SIGNOFF)/qpc_top/report.json) \
+  handoff/judged_copy.py handoff/same_extraction.py $(HANDOFF_DIR)/qpc_slice/signoff.txt
+	python3 handoff/same_extraction.py $(call extraction_spef,$*) $(call signoff_spef,qpc_slice,$*)
+	python3 handoff/judged_copy.py $(HANDOFF_SIGNOFF)/qpc_top/report.json $(call slice_view,$*) $@
 
+# slice: abstract as built, no older than the layout
 $(HANDOFF_DIR)/qpc_slice/qpc_slice.lef: $(call built,build/qpc_slice/views/qpc_slice.lef build/qpc_slice/final/qpc_slice.gds) $(HANDOFF_DIR)/qpc_slice/signoff.txt
 	test $< -nt build/qpc_slice/final/qpc_slice.gds || { echo "$< is older than the slice's layout"; exit 1; }
 	cp $< $@
 
-# top: GDS holding the slice, and abstract
+# top: abstract
 top_odb = $(call eco_results,qpc_top)/6_final.odb
-
-$(HANDOFF_DIR)/qpc_top/qpc_top.gds: $(call built,build/qpc_top/final/qpc_top.gds build/qpc_slice/final/qpc_slice.gds) flow/common/merge_gds.py $(HANDOFF_DIR)/qpc_top/signoff.txt
-	@mkdir -p $(HANDOFF_LOGS)
-	klayout -b -r flow/common/merge_gds.py -rd top=build/qpc_top/final/qpc_top.gds -rd block=build/qpc_slice/final/qpc_slice.gds \
-	  -rd out=$@ > $(HANDOFF_LOGS)/qpc_top_gds.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/qpc_top_gds.log; rm -f $@; exit 1; }
-	grep -v '^dropped ' $(HANDOFF_LOGS)/qpc_top_gds.log
 
 # the abstract's supply pins are the whole M9 straps, where the bumps land
 $(HANDOFF_DIR)/qpc_top/qpc_top.lef: $(call built,$(top_odb) build/qpc_top/final/qpc_top.def) tools/abstract.tcl flow/common/abstract_supply.py $(HANDOFF_DIR)/qpc_top/signoff.txt
