@@ -22,7 +22,7 @@ help:
 	@echo "cts-slice                     clock tree and repair over it (build/qpc_slice/cts)"
 	@echo "route-slice                   global and detailed routes, filler cells (build/qpc_slice/route)"
 	@echo "gds-slice                     final DEF, netlist and GDS (build/qpc_slice/final)"
-	@echo "views-slice                   LEF and slow and fast Liberty of the routed slice (build/qpc_slice/views)"
+	@echo "views-slice                   LEF and the free Liberty of each corner of the routed slice (build/qpc_slice/views)"
 	@echo "cts-top grt-top route-top     clock tree, global and detailed routes of the top (build/qpc_top/cts, route)"
 	@echo "gds-top                       final DEF, netlist and GDS of the top, slices merged (build/qpc_top/final)"
 	@echo "abstract-slice                the placed slice's LEF for the top"
@@ -55,7 +55,7 @@ route-slice: build/qpc_slice/route/qpc_slice.def
 gds-slice: build/qpc_slice/final/qpc_slice.gds
 
 # hand-off views
-views-slice: build/qpc_slice/views/qpc_slice.lef build/qpc_slice/views/qpc_slice_slow.lib build/qpc_slice/views/qpc_slice_fast.lib
+views-slice: build/qpc_slice/views/qpc_slice.lef $(foreach corner,slow typical fast,build/qpc_slice/views/qpc_slice_free_$(corner).lib)
 
 # checks on the placed slice
 check-place-slice: build/qpc_slice/place/checks.txt

@@ -12,8 +12,7 @@ COLUMNS = ("level", "file", "kind", "mode", "corner", "generator", "bytes", "sha
 def generators(level):
     slice_level = level == "qpc_slice"
     return {
-        "gds": "final layout of the slice's ECO, copied" if slice_level
-        else "flow/common/merge_gds.py on the top's final layout, duplicate shapes dropped",
+        "gds": "final layout, each shape once (flow/common/merge_gds.py in the flow), copied as sign-off judged it",
         "lef": "tools/abstract.tcl on the slice's final database" if slice_level
         else "tools/abstract.tcl on the top's final database, supply pins by flow/common/abstract_supply.py",
         "netlist": "final netlist of the layout, copied",
@@ -24,6 +23,8 @@ def generators(level):
         "ir": "sign-off static IR analysis, copied",
         "liberty": "handoff/timing_view.tcl on the final database with the sign-off extraction of the corner, "
                    "scan_en arcs in test modes by handoff/merge_pin.py",
+        "liberty, every mode": "handoff/timing_view.tcl on the final database with the extraction-only sign-off run "
+                               "of the corner, test_mode and scan_en free, copied as the top's sign-off read it",
         "sdc": "handoff/resolve_sdc.tcl on the final layout with the sign-off extraction of the corner",
     }
 
@@ -32,7 +33,8 @@ def patterns(level):
     name = re.escape(level)
     mode = "(" + "|".join(MODES) + ")"
     corner = "(" + "|".join(CORNERS) + ")"
-    return [
+    free = [(rf"{name}_free_{corner}\.lib", "liberty, every mode", None, 1)] if level == "qpc_slice" else []
+    return free + [
         (rf"{name}\.gds", "gds", None, None),
         (rf"{name}\.lef", "lef", None, None),
         (rf"{name}\.v", "netlist", None, None),
@@ -70,6 +72,8 @@ def required(level, rows):
     wanted += [("spef", "-", corner) for corner in CORNERS]
     wanted += [("ir", workload, "typical") for workload in ("func", "shift")]
     wanted += [(kind, mode, corner) for kind in ("liberty", "sdc") for mode in MODES for corner in CORNERS]
+    if level == "qpc_slice":
+        wanted += [("liberty, every mode", "-", corner) for corner in CORNERS]
     missing = [f"{level}: no {kind} file" + (f" for {mode}" if mode != "-" else "") + (f" at {corner}" if corner != "-" else "")
                for kind, mode, corner in wanted if (kind, mode, corner) not in kinds]
     ir_files = {row["file"] for row in rows if row["kind"] == "ir"}

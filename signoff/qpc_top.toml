@@ -30,12 +30,12 @@ sdc = ["constraints/qpc_top.shift.sdc"]
 name = "capture"
 sdc = ["constraints/qpc_top.capture.sdc"]
 
-# the routed slice, by its own views
+# the routed slice, by the views of its hand-off that hold every mode
 [[macro]]
 name = "qpc_slice"
 lef = "build/qpc_slice/views/qpc_slice.lef"
 gds = "build/qpc_slice/final/qpc_slice.gds"
-lib = { slow = "build/qpc_slice/views/qpc_slice_slow.lib", typical = "build/qpc_top/slice_views/qpc_slice_typical.lib", fast = "build/qpc_slice/views/qpc_slice_fast.lib" }
+lib = { slow = "build/qpc_slice/views/qpc_slice_free_slow.lib", typical = "build/qpc_slice/views/qpc_slice_free_typical.lib", fast = "build/qpc_slice/views/qpc_slice_free_fast.lib" }
 
 [[timing.port]]
 name = "*"
