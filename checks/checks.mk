@@ -105,12 +105,18 @@ READBACK_DIR ?= build/checks-readback
 READBACK_THREADS ?= 1
 READBACK_TIMEOUT ?= 1200
 READBACK_OPENROAD := timeout $(READBACK_TIMEOUT) openroad -no_splash -threads $(READBACK_THREADS) -exit
-READBACK_LEVELS := qpc_slice qpc_top
+READBACK_LEVELS := qpc_slice qpc_slice_free qpc_top
 READBACK_MODES := func shift capture
 READBACK_CORNERS := slow typical fast
 READBACK_RUNS ?= $(foreach level,$(READBACK_LEVELS),$(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),$(level)/$(mode)_$(corner))))
 READBACK_VIEW ?=
+READBACK_SLICE_VIEWS ?= $(HANDOFF_DIR)/qpc_slice
 readback_signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+# The slice's free view is read back in every mode as if it were a level of its own, qpc_slice_free, whose
+# view side reads that view and whose flat side is the slice's own flat reading.
+readback_level = $(patsubst %_free,%,$(1))
+readback_view = $(or $(READBACK_VIEW),$(if $(filter %_free,$(1)),$(HANDOFF_DIR)/$(call readback_level,$(1))/$(1)_$(3).lib,$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).lib))
 
 # the flat reading takes sign-off's own copy of the sequential cells, whose clock gates it reads
 # without the when conditions of their clock arcs
@@ -121,7 +127,7 @@ readback_libs = $(foreach vt,RVT LVT SLVT,\
   $(HANDOFF_SIGNOFF)/$(1)/liberty$(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
   $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz) \
   $(CHECK_LIB_DIR)/fakeregfile_128x64.lib $(if $(filter qpc_top,$(1)),$(CHECK_LIB_DIR)/fakeregfile_64x64.lib \
-  $(if $(filter view,$(3)),,build/qpc_slice/views/qpc_slice_$(4).lib))
+  $(if $(filter view,$(3)),,$(READBACK_SLICE_VIEWS)/qpc_slice_free_$(4).lib))
 readback_lefs = $(if $(filter view,$(2)),$(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef $(HANDOFF_DIR)/$(1)/$(1).lef,\
   $(CHECK_LEFS) $(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef \
   $(if $(filter qpc_top,$(1)),$(PLATFORM_LEF_DIR)/fakeregfile_64x64.lef $(HANDOFF_DIR)/qpc_slice/qpc_slice.lef))
@@ -130,30 +136,40 @@ readback_added = $(if $(filter shift capture,$(2)),scan_en checks/handoff_scan_e
 
 # one session a side, level, mode and corner: $(call readback_session,SIDE,LEVEL,MODE,CORNER)
 readback_session = mkdir -p $(READBACK_DIR)/$(2); rm -f $(READBACK_DIR)/$(2)/$(3)_$(4)_$(1).tsv; start=$$(date +%s); \
-  SIDE=$(1) LEVEL=$(2) MODE=$(3) CORNER=$(4) WORK=$(READBACK_DIR)/$(2)/$(3)_$(4)_$(1) \
-  LEFS="$(call readback_lefs,$(2),$(1))" LIBS="$(call readback_libs,$(2),$(call readback_signoff_corner,$(4)),$(1),$(4))" \
-  VIEW=$(or $(READBACK_VIEW),$(HANDOFF_DIR)/$(2)/$(2)_$(3)_$(4).lib) NETLIST=$(HANDOFF_DIR)/$(2)/$(2).v \
-  SPEF=$(HANDOFF_DIR)/$(2)/$(2)_$(4).spef ADDED="$(strip $(call readback_added,$(2),$(3)))" \
-  SDC=$(if $(filter view,$(1)),constraints/$(2).$(3).sdc,$(HANDOFF_DIR)/$(2)/$(2).$(3).$(4).sdc) \
+  SIDE=$(1) LEVEL=$(call readback_level,$(2)) MODE=$(3) CORNER=$(4) WORK=$(READBACK_DIR)/$(2)/$(3)_$(4)_$(1) \
+  $(call readback_inputs,$(1),$(call readback_level,$(2)),$(3),$(4)) VIEW=$(call readback_view,$(2),$(3),$(4)) \
   REPORT=$(READBACK_DIR)/$(2)/$(3)_$(4)_$(1).tsv \
   $(READBACK_OPENROAD) checks/handoff_timing.tcl > $(READBACK_DIR)/$(2)/$(3)_$(4)_$(1).log 2>&1 \
   || echo "FAIL handoff $(2) $(3) $(4): the $(1) session ended with status $$?" >> $(READBACK_DIR)/$(2)/$(3)_$(4)_$(1).log; \
   echo "seconds $$(( $$(date +%s) - start ))" >> $(READBACK_DIR)/$(2)/$(3)_$(4)_$(1).log
+readback_inputs = LEFS="$(call readback_lefs,$(2),$(1))" LIBS="$(call readback_libs,$(2),$(call readback_signoff_corner,$(4)),$(1),$(4))" \
+  NETLIST=$(HANDOFF_DIR)/$(2)/$(2).v SPEF=$(HANDOFF_DIR)/$(2)/$(2)_$(4).spef ADDED="$(strip $(call readback_added,$(2),$(3)))" \
+  SDC=$(if $(filter view,$(1)),constraints/$(2).$(3).sdc,$(HANDOFF_DIR)/$(2)/$(2).$(3).$(4).sdc)
 
 readback_compare = LEVEL=$(1) MODE=$(2) CORNER=$(3) SIGNOFF_CORNER=$(call readback_signoff_corner,$(3)) \
-  SIGNOFF=$(HANDOFF_SIGNOFF)/$(1) VIEW_REPORT=$(READBACK_DIR)/$(1)/$(2)_$(3)_view.tsv \
-  FLAT_REPORT=$(READBACK_DIR)/$(1)/$(2)_$(3)_flat.tsv ROWS=$(READBACK_DIR)/$(1)/$(2)_$(3).rows \
+  SIGNOFF=$(HANDOFF_SIGNOFF)/$(call readback_level,$(1)) VIEW_REPORT=$(READBACK_DIR)/$(1)/$(2)_$(3)_view.tsv \
+  FLAT_REPORT=$(READBACK_DIR)/$(call readback_level,$(1))/$(2)_$(3)_flat.tsv ROWS=$(READBACK_DIR)/$(1)/$(2)_$(3).rows \
   CROSSINGS=$(READBACK_DIR)/$(1)/$(2)_$(3).crossings \
-  LOGS="$(READBACK_DIR)/$(1)/$(2)_$(3)_view.log $(READBACK_DIR)/$(1)/$(2)_$(3)_flat.log" \
+  LOGS="$(READBACK_DIR)/$(1)/$(2)_$(3)_view.log $(READBACK_DIR)/$(call readback_level,$(1))/$(2)_$(3)_flat.log" \
   tclsh checks/handoff_compare.tcl > $(READBACK_DIR)/$(1)/$(2)_$(3).result 2>&1 \
   || grep -q '^FAIL' $(READBACK_DIR)/$(1)/$(2)_$(3).result \
   || echo "FAIL handoff $(1) $(2) $(3): the comparison ended early" >> $(READBACK_DIR)/$(1)/$(2)_$(3).result
 
-define readback_run
-$(READBACK_DIR)/$(1)/$(2)_$(3)_view.tsv $(READBACK_DIR)/$(1)/$(2)_$(3)_flat.tsv: $(READBACK_DIR)/$(1)/$(2)_$(3)_%.tsv: FORCE
-	@$$(call readback_session,$$*,$(1),$(2),$(3))
+# Sessions are defined for every level, mode and corner, so that a run of the free view finds the slice's
+# flat reading, and each is run once however many results read it.
+define readback_sessions
+$(READBACK_DIR)/$(1)/$(2)_$(3)_view.tsv: FORCE
+	@$$(call readback_session,view,$(1),$(2),$(3))
+$(if $(filter %_free,$(1)),,
+$(READBACK_DIR)/$(1)/$(2)_$(3)_flat.tsv: FORCE
+	@$$(call readback_session,flat,$(1),$(2),$(3))
+)
+endef
+$(foreach level,$(READBACK_LEVELS),$(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),\
+  $(eval $(call readback_sessions,$(level),$(mode),$(corner))))))
 
-$(READBACK_DIR)/$(1)/$(2)_$(3).result: $(READBACK_DIR)/$(1)/$(2)_$(3)_view.tsv $(READBACK_DIR)/$(1)/$(2)_$(3)_flat.tsv
+define readback_run
+$(READBACK_DIR)/$(1)/$(2)_$(3).result: $(READBACK_DIR)/$(1)/$(2)_$(3)_view.tsv $(READBACK_DIR)/$(call readback_level,$(1))/$(2)_$(3)_flat.tsv
 	@rm -f $$@ $(READBACK_DIR)/$(1)/$(2)_$(3).rows $(READBACK_DIR)/$(1)/$(2)_$(3).crossings; $$(call readback_compare,$(1),$(2),$(3))
 endef
 $(foreach run,$(READBACK_RUNS),$(eval $(call readback_run,$(patsubst %/,%,$(dir $(run))),$(firstword $(subst _, ,$(notdir $(run)))),$(lastword $(subst _, ,$(notdir $(run)))))))
@@ -187,16 +203,28 @@ check-handoff: $(READBACK_RESULTS)
 check-handoff-timing: $(READBACK_RESULTS)
 	@status=0; $(readback_summary); exit $$status
 
-# one view with one arc moved by 20 ps, where the read-back must fail
+# A per-mode view and the free view, each with one arc moved by 20 ps, and the top read flat with a free view
+# whose scan_en needs 300 ps more hold than the top's views were written with: the read-back must fail on each.
 READBACK_CASE := qpc_slice/capture_fast
+READBACK_FREE_CASE := qpc_slice_free/shift_fast
+READBACK_SLICE_CASE := qpc_top/shift_slow
 READBACK_CASE_DIR := $(READBACK_DIR)/cases
+readback_case = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-handoff-timing READBACK_DIR=$(READBACK_CASE_DIR)/$(1)
 check-fail-cases-handoff-timing:
-	@mkdir -p $(READBACK_CASE_DIR) $(CASES_DIR); status=0; \
+	@mkdir -p $(READBACK_CASE_DIR)/views $(CASES_DIR); status=0; \
 	python3 tests/cases/checks_handoff_timing/moved_arc.py --pin res_credit --type setup_rising \
 	  $(HANDOFF_DIR)/qpc_slice/qpc_slice_capture_fast.lib \
 	  $(READBACK_CASE_DIR)/qpc_slice_capture_fast.lib || exit 1; \
-	$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-handoff-timing \
-	  READBACK_DIR=$(READBACK_CASE_DIR) READBACK_RUNS=$(READBACK_CASE) READBACK_VIEW=$(READBACK_CASE_DIR)/qpc_slice_capture_fast.lib,handoff-timing); \
+	python3 tests/cases/checks_handoff_timing/moved_arc.py --pin scan_en --type hold_rising \
+	  $(HANDOFF_DIR)/qpc_slice/qpc_slice_free_fast.lib $(READBACK_CASE_DIR)/qpc_slice_free_fast.lib || exit 1; \
+	python3 tests/cases/checks_handoff_timing/moved_arc.py --pin scan_en --type hold_rising --ps 300 \
+	  $(HANDOFF_DIR)/qpc_slice/qpc_slice_free_slow.lib $(READBACK_CASE_DIR)/views/qpc_slice_free_slow.lib || exit 1; \
+	$(call expect_failure,$(call readback_case,mode) READBACK_RUNS=$(READBACK_CASE) \
+	  READBACK_VIEW=$(READBACK_CASE_DIR)/qpc_slice_capture_fast.lib,handoff-timing); \
+	$(call expect_failure,$(call readback_case,free) READBACK_RUNS=$(READBACK_FREE_CASE) \
+	  READBACK_VIEW=$(READBACK_CASE_DIR)/qpc_slice_free_fast.lib,handoff-timing-free); \
+	$(call expect_failure,$(call readback_case,slice) READBACK_RUNS=$(READBACK_SLICE_CASE) \
+	  READBACK_SLICE_VIEWS=$(READBACK_CASE_DIR)/views,handoff-timing-slice-pins); \
 	exit $$status
 
 # the credit check on the RTL with release 1.1's credit rule put back, where it must fail

@@ -144,7 +144,12 @@ foreach check {setup hold} column {0 1} delay {max min} {
   set added {}
   set spread {input {} output {}}
   set worst_optimism ""
+  set slice_pins {}
   foreach key [lsort -unique [concat [dict keys $flat_items] [dict keys $view_items]]] {
+    if {[llength [split $key /]] > 3} {
+      lappend slice_pins $key
+      continue
+    }
     set timed {}
     foreach side {flat view} items [list $flat_items $view_items] {
       if {![dict exists $items $key]} {
@@ -207,6 +212,43 @@ foreach check {setup hold} column {0 1} delay {max min} {
   }
   foreach line $added {
     puts "note $label $check: $line"
+  }
+
+  # added inputs into the slices
+  # The flat reading times each slice's own arcs of an added input at the slice's pin. The chip keeps that
+  # input to the top view's arc, so a pin's slack is its flat slack less the view's slack of the same input.
+  # Where a slice sets the view's arc, that slack is the view's own rounding, a few tenths of a picosecond
+  # either way, so a pin is short where the view is optimistic for it by more than the limit above.
+  set pins {}
+  set short {}
+  foreach key $slice_pins {
+    lassign [split $key /] name port
+    set values [dict get $flat_items $key]
+    set view_key $name/$port/inside
+    set view_values [expr {[dict exists $view_items $view_key] ? [dict get $view_items $view_key] : ""}]
+    set flat_slack [lindex $values [expr {3 + $column}]]
+    set view_slack [expr {$view_values eq "" ? "INF" : [lindex $view_values [expr {3 + $column}]]}]
+    if {$flat_slack eq "INF"} {
+      continue
+    }
+    set pin [join [lrange [split $key /] 2 end] /]
+    if {$view_slack eq "INF"} {
+      lappend short "$pin (no $check arc of $port in the view)"
+      continue
+    }
+    set flat_slack [expr {$flat_slack - [lindex $values [expr {5 + $column}]]}]
+    set margin [expr {$flat_slack - $view_slack + [lindex $view_values [expr {5 + $column}]]}]
+    lappend pins [format "%s %.1f ps flat, %+.1f ps within the view's arc" $pin $flat_slack $margin]
+    if {$margin < -$optimism} {
+      lappend short [format "%s %+.1f ps" $pin $margin]
+    }
+  }
+  if {[llength $slice_pins]} {
+    foreach line $pins {
+      puts "note $label $check: into $line"
+    }
+    verdict [expr {[llength $pins] && ![llength $short]}] [format "%s %s: %d slice pins of added inputs within the view's arcs%s" \
+      $label $check [llength $pins] [expr {[llength $short] ? ", [llength $short] short, such as [join [lrange $short 0 2] {, }]" : ""}]]
   }
   puts "note $label $check: not compared, untimed in both readings: [join $skipped {, }]"
 

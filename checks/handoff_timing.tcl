@@ -226,9 +226,22 @@ foreach port $ports {
 
 # added readings
 # Each addition frees or launches inputs that the mode's constraints hold constant or bound by an
-# exception. Their paths are read by where they end: inside the level, or at an output port. Crossings
-# are kept apart as at the ports, and where one is the worst path at an end, the paths that the port's
-# own clock captures are asked for again.
+# exception. Their paths are read by where they end: inside the level, or at an output port. In the
+# flat reading a pin of a slice is read on its own as well, so that the slice's arcs of the added input
+# are seen at the top.
+# Crossings are kept apart as at the ports, and where one is the worst path at an end, the paths that
+# the port's own clock captures are asked for again.
+proc end_targets {end} {
+  if {[get_property $end is_port]} {
+    return [list [get_full_name $end]]
+  }
+  set instance [get_cells -of_objects $end]
+  if {$::side eq "flat" && [get_property $instance ref_name] eq "qpc_slice"} {
+    return [list inside [get_full_name $end]]
+  }
+  return inside
+}
+
 proc targets {port delay} {
   set search [list -from $port -path_delay $delay -group_path_count 100000 -endpoint_path_count 1]
   set worst {}
@@ -237,15 +250,15 @@ proc targets {port delay} {
     if {![clocked $path]} {
       continue
     }
-    set end [get_property $path endpoint]
-    set target [expr {[get_property $end is_port] ? [get_full_name $end] : "inside"}]
     set slack [get_property $path slack]
-    if {[crossing $path]} {
-      if {![dict exists $crossings $target] || $slack < [lindex [dict get $crossings $target] 2]} {
-        dict set crossings $target [crossing_summary $path input $delay]
+    foreach target [end_targets [get_property $path endpoint]] {
+      if {[crossing $path]} {
+        if {![dict exists $crossings $target] || $slack < [lindex [dict get $crossings $target] 2]} {
+          dict set crossings $target [crossing_summary $path input $delay]
+        }
+      } elseif {![dict exists $worst $target] || $slack < [lindex [dict get $worst $target] 1]} {
+        dict set worst $target [summary $path input $delay]
       }
-    } elseif {![dict exists $worst $target] || $slack < [lindex [dict get $worst $target] 1]} {
-      dict set worst $target [summary $path input $delay]
     }
   }
   if {![dict size $crossings]} {
@@ -258,10 +271,10 @@ proc targets {port delay} {
     if {![clocked $path] || [crossing $path]} {
       continue
     }
-    set end [get_property $path endpoint]
-    set target [expr {[get_property $end is_port] ? [get_full_name $end] : "inside"}]
-    if {![dict exists $worst $target] || [get_property $path slack] < [lindex [dict get $worst $target] 1]} {
-      dict set worst $target [summary $path input $delay]
+    foreach target [end_targets [get_property $path endpoint]] {
+      if {![dict exists $worst $target] || [get_property $path slack] < [lindex [dict get $worst $target] 1]} {
+        dict set worst $target [summary $path input $delay]
+      }
     }
   }
   dict for {target crossing} $crossings {
