@@ -24,11 +24,9 @@ the other, because every ``scan_out`` is driven and every ``scan_in`` captured b
 Views
 -----
 
-``make handoff`` builds the views of both levels from the routed databases of release 1.2: the slice after its
-functional ECO, and release 1.1's top, whose own layout the ECO leaves as it was. Release 1.2 changes only when a
-slice returns its initial event credits after a reset (interface description, Slice credits). Each level's folder in
-``build/handoff`` holds the files below. ``SHA256SUMS`` in each folder lists their digests, and ``MANIFEST.tsv``
-beside the two folders gives every file's level, kind, mode, corner, generator, size and digest.
+``make handoff`` builds the views of both levels from their final databases and the sign-off runs that judged them.
+Each level's folder in ``build/handoff`` holds the files below. ``SHA256SUMS`` in each folder lists their digests,
+and ``MANIFEST.tsv`` beside the two folders gives every file's level, kind, mode, corner, generator, size and digest.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +36,8 @@ beside the two folders gives every file's level, kind, mode, corner, generator, 
      - Made from
    * - GDS
      - ``LEVEL.gds``
-     - the final layout. The top's holds the slice in all four instances, and each shape of a cell once.
+     - the final layout, byte for byte the stream that sign-off judged. The flow writes each shape of a cell
+       once, and the top's stream holds the slice in all four instances.
    * - LEF
      - ``LEVEL.lef``
      - the final database: every pin, and an obstruction over the whole outline on every layer that the level
@@ -47,6 +46,10 @@ beside the two folders gives every file's level, kind, mode, corner, generator, 
      - ``LEVEL_MODE_CORNER.lib``, 9 files
      - a timing model of each mode at each corner, written in a session of its own from the final database with
        the sign-off extraction of that corner
+   * - free Liberty (slice only)
+     - ``qpc_slice_free_CORNER.lib``, 3 files
+     - a timing model of the slice for every mode at each corner, with ``test_mode`` and ``scan_en`` free. These
+       are the files that the top's layout and sign-off read.
    * - constraints
      - ``LEVEL.MODE.CORNER.sdc``, 9 files
      - each mode's constraints as sign-off reads them on the final layout at that corner
@@ -127,9 +130,16 @@ The shift and capture modes hold ``scan_en`` constant, which would leave it with
 takes the arcs of ``scan_en`` from a second model of the same mode and corner in which it is free. ``test_mode`` has
 no arc in any view. The views are written without the port drivers of the constraints, whose delay would otherwise
 enter every arc, and with their derates and uncertainties. Each clock pin carries its insertion delay as a
-``min_clock_tree_path`` and a ``max_clock_tree_path`` arc. The top's views see each slice through the slice's own
-timing view at the same corner, written with ``test_mode`` and ``scan_en`` free, so they also hold slice arcs of the
-other modes, which can only make a top view pessimistic.
+``min_clock_tree_path`` and a ``max_clock_tree_path`` arc.
+
+The slice's free view of each corner serves all three modes. It is written as the per-mode views are, from the
+functional constraints with ``test_mode`` and ``scan_en`` released, and ``scan_en`` launched from both clocks, so it
+holds the functional arcs and the setup and hold arcs of ``scan_en`` against ``clk`` and ``ring_clk``. Its
+parasitics come from an extraction-only run of the slice's sign-off, whose SPEF files equal those of the whole run
+but for their date, so the top's layout can start before that run. The top's layout, its sign-off and its own views
+read the free view, and ``make handoff`` ships the files that the top's sign-off read, with the same digests. The
+read-back compares the free view with the flat reading in each of the three modes, within the limits of the
+per-mode views.
 
 A view gives each port's arcs against the clock of the registers that it reaches, including the insertion delay of
 that clock. Inside the slice, five scan inputs (``scan_in[7:3]``) and five scan outputs (``scan_out[6:2]``) reach
@@ -445,16 +455,26 @@ the arcs of ``scan_en``, in ps at the smallest input slew of each table (run ``r
 
 The hold after a fall is set by the last shift group's core clock mux, whose ``scan_clk`` lags the pin by four delay
 lines, 5.8 ns at SS on a falling edge. The other figures are set by scan enable pins of top flops, and the capture
-setup by ``u_slice0``. With a running clock there is no instant at SS at which ``scan_en`` may change, so the tester
-stops the clock of the mode low, waits out the hold, changes ``scan_en`` and waits the setup before the next edge.
+setup by ``u_slice0``. Release 1.3's slice views held no hold arc of ``scan_en``. The free view adds one, so the hold
+after a ``scan_clk`` rise is now set by ``u_slice3``, whose registers take that rise four delay lines late (about
+4.6 ns at SS). It stays within the hold after the following fall. With a running clock there is no instant at SS at
+which ``scan_en`` may change, so the tester stops the clock of the mode low, waits out the hold, changes ``scan_en``
+and waits the setup before the next edge.
 
-The clock muxes have a hazard that no timing check shows (design review, row 31). Each core mux is built as
-``(!select | scan clock) & (select | clk)``. With both clocks low, a rising select reaches the second term before
-the inverter takes the first term low, so the mux output pulses high. Raising ``scan_en`` after a capture does this
-at every core clock mux, and raising ``test_mode`` at every ring clock mux. A pulse that passed the clock tree
-would shift every chain by one bit. In a circuit simulation of every mux and its tree (run record Clock mux select
-pulse) the pulse dies at the first tree buffer or in the mux, with the least margin at group 0's core mux (27 ps
-of select skew at SS). No register was simulated, and the margin holds for this layout only.
+Each clock mux is an inverter and an AO22, ``(select & A2) | (!select & B2)``, with the select on ``A1`` and its
+inverse on ``B1``. The scan side (``scan_clk`` through the group's delay lines) enters at ``A2`` and ``clk`` at
+``B2``. Both select pins are checked against the high phase of the clock input that the mode passes (``A2`` in
+shift, ``B2`` in capture), and these checks give the arcs of ``scan_en`` above. The views find the core muxes by
+instance path (``g_clock[N].u_core_clock_mux.u_mux``), one for each shift group. The output stays low for any select
+edge while both clocks are low, so ``test_mode`` and ``scan_en`` may change whenever every clock is stopped low. A
+select edge while both clocks are high would give a low pulse, which that rule excludes.
+
+The top's sign-off holds ``scan_en`` by case analysis, so the read-back frees it in the flat reading of the top in
+shift and capture mode and times it into each slice through the slice's free view. Each slice's ``scan_en`` pin is
+reported with its setup and hold slack, and with that slack less the top view's slack of ``scan_en``. That margin is
+what the slice has left when the chip keeps ``scan_en`` to the top view's arcs. It is zero, within a few tenths of a
+picosecond of the view's rounding, at the slice that sets an arc, and the read-back fails where it falls below the
+5 ps by which any view may be optimistic.
 
 When the two instances share ``scan_clk``, their groups shift in pairs, offset by the skew between the two
 ``scan_clk`` pins, and the shift IR figures below are for one instance. The shift views give the earliest and the
@@ -601,8 +621,7 @@ Open items
 
 Both levels are signed off, and the views are handed over from the release run's databases. The register files
 are the kit's placeholders, without layout and with typical-only timing (see `Views`_), so the block must be
-closed again when real memories replace them. The clock muxes can pulse when their select rises with both clocks
-low (see `Scan`_), which no check has covered.
+closed again when real memories replace them.
 
 The views leave out the following:
 
