@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_bare_ports BUFx3_ASAP7_75t_SL {clk ring_clk scan_clk}
+
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
 
 # timing after global placement
