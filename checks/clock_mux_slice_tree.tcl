@@ -1,7 +1,12 @@
 set corner $::env(CORNER)
 set out_dir $::env(OUT_DIR)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set build [file normalize $::env(BUILD_DIR)]
+set platform $::env(PLATFORM_DIR)
+foreach name {SLICE_DEF SLICE_SPEF} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    puts "Error: $name names no readable file"
+    exit 1
+  }
+}
 
 # layout
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -9,7 +14,7 @@ foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
-read_def $build/qpc_slice_eco1/final/qpc_slice.def
+read_def $::env(SLICE_DEF)
 
 # timing views
 foreach vt {LVT RVT SLVT} {
@@ -20,7 +25,7 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-read_spef $build/signoff/qpc_slice_eco1/parasitics/$corner.spef
+read_spef $::env(SLICE_SPEF)
 
 create_clock -name core_edge -period 10 [get_ports clk]
 create_clock -name ring_edge -period 10 [get_ports ring_clk]

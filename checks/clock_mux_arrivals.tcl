@@ -1,12 +1,16 @@
 set corner $::env(CORNER)
 set out_dir $::env(OUT_DIR)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set build [file normalize $::env(BUILD_DIR)]
-set library_names [dict create SS slow TT typical FF fast]
+set platform $::env(PLATFORM_DIR)
 
-if {![dict exists $library_names $corner]} {
+if {$corner ni {SS TT FF}} {
   puts "Error: corner $corner is not SS, TT or FF"
   exit 1
+}
+foreach name {TOP_DEF TOP_SPEF SLICE_LEF SLICE_LIB} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    puts "Error: $name names no readable file"
+    exit 1
+  }
 }
 
 # layout
@@ -15,8 +19,8 @@ foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeregfile_64x64.lef
-read_lef $build/qpc_slice_eco1/views/qpc_slice.lef
-read_def $build/qpc_top_eco1/final/qpc_top.def
+read_lef $::env(SLICE_LEF)
+read_def $::env(TOP_DEF)
 
 # timing views
 foreach vt {LVT RVT SLVT} {
@@ -27,8 +31,8 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
 }
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
-read_liberty $build/qpc_slice_eco1/views/qpc_slice_[dict get $library_names $corner].lib
-read_spef $build/signoff/qpc_top_eco1/parasitics/$corner.spef
+read_liberty $::env(SLICE_LIB)
+read_spef $::env(TOP_SPEF)
 
 # every clock stopped low, the select port rising at time 0
 # the same 5% spread between early and late as sign-off's timing
@@ -98,12 +102,29 @@ proc drivers_behind {pin} {
   return $found
 }
 
+# select and inverted select pins of each form of the mux, taken from the layout's cell
+proc select_pins {mux_instance} {
+  set cell [get_property [get_cells $mux_instance] ref_name]
+  switch -glob $cell {
+    AO22* {return {A1 B1}}
+    OA22* {return {B1 A1}}
+  }
+  puts "Error: $mux_instance is a $cell, neither an AO22 nor an OA22"
+  exit 1
+}
+
 proc mux_pins {case_name group mux_instance inverter_instance} {
   global corner pins_out
+  lassign [select_pins $mux_instance] select_name select_n_name
   set inverter_input [get_pins $inverter_instance/A]
-  set select_pin [get_pins $mux_instance/B1]
+  set select_pin [get_pins $mux_instance/$select_name]
+  set select_n_pin [get_pins $mux_instance/$select_n_name]
+  if {[get_full_name [driver_of $select_n_pin]] ne "[get_full_name [get_cells $inverter_instance]]/Y"} {
+    puts "Error: $inverter_instance does not drive $mux_instance/$select_n_name"
+    exit 1
+  }
 
-  # where the select paths to the inverter and to B1 part, so that the worst skew can leave the shared
+  # where the select paths to the inverter and to the mux part, so that the worst skew can leave the shared
   # part out, as the timer does for a clock's common path
   set behind_select [drivers_behind $select_pin]
   set divergence ""
@@ -124,8 +145,8 @@ proc mux_pins {case_name group mux_instance inverter_instance} {
 
   set rows [list \
     [list inverter_input $inverter_input rise] \
-    [list a1 [get_pins $mux_instance/A1] fall] \
-    [list b1 $select_pin rise] \
+    [list select_n $select_n_pin fall] \
+    [list select $select_pin rise] \
     [list divergence {*}$divergence]]
   foreach row $rows {
     lassign $row role pin transition
@@ -182,7 +203,8 @@ proc tree_stages {case_name group mux_instance inverter_instance slice_pin} {
     exit 1
   }
 
-  set chain [list [list [get_cells $inverter_instance] [get_pins $mux_instance/A1]]]
+  set select_n_name [lindex [select_pins $mux_instance] 1]
+  set chain [list [list [get_cells $inverter_instance] [get_pins $mux_instance/$select_n_name]]]
   set pin $best
   set stages {}
   while {1} {
