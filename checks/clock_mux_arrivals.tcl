@@ -34,13 +34,22 @@ read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_liberty $::env(SLICE_LIB)
 read_spef $::env(TOP_SPEF)
 
-# every clock stopped low, the select port rising at time 0
-# the same 5% spread between early and late as sign-off's timing
-set_case_analysis 0 [get_ports {clk scan_clk ring_clk}]
+# the select port rising at time 0, with the same 5% spread between early and late as sign-off's timing
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {scan_en test_mode}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 create_clock -name select_edge -period 100
+
+# the clocks are not held at 0 by case analysis, which would make the AO22 a constant and stop the select's
+# edge at the mux. the muxes' clock arcs are cut instead, because the timer starts the unconstrained clock
+# ports at time 0, and their edges would otherwise reach the mux outputs, as through the shift clock's delay lines.
+foreach kind {core ring} {
+  for {set group 0} {$group < 5} {incr group} {
+    set mux [get_cells "g_clock\\\[$group\\\].u_${kind}_clock_mux.u_mux"]
+    set_disable_timing -from A2 -to Y $mux
+    set_disable_timing -from B2 -to Y $mux
+  }
+}
 
 proc ps {value} {
   if {![string is double -strict $value] || $value in {INF -INF}} {
