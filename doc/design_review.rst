@@ -324,12 +324,12 @@ The changes made while closing both levels were read against the requirements in
        ``scan_en`` after a capture does this at every core clock mux, and raising ``test_mode`` at every ring
        clock mux. A pulse that passes the clock tree would shift every chain by one bit before the unload. Found
        from the netlist while the mux select was timed for the hand-off views.
-     - serious, open
-     - Not changed in release 1.3, which changes no layout. A sum-of-products mux, ``(select & test clock) |
-       (!select & functional clock)``, holds its output low whenever both clocks are low. The integration notes
-       state the hazard.
-     - circuit simulation of every mux and its tree to the first register at SS, TT and FF with the timer's select
-       skews (run record Clock mux select pulse): the pulse dies at the first tree buffer or in the mux, with 27 ps
-       of window to spare at SS at group 0's core mux, and reaches registers only under a skew that gives shared
-       buffers two delays at once. No register was simulated, and the margin rests on one buffer between the two
-       select paths of group 0.
+     - serious
+     - Release 2.0 builds each mux as an inverter and an AO22, ``(select & test clock) | (!select & functional
+       clock)``, whose output stays low for any select edge while both clocks are low. Release 1.3 keeps the OA22,
+       and its integration notes state the hazard.
+     - the clock mux pulse check (run record Clock mux select pulse), a circuit simulation of every mux and its
+       tree to the first register at SS, TT and FF with the timer's select skews: on release 2.0 no node moves by
+       more than 3 mV. The same chains with the OA22 drawn in fail in the bound case, and release 1.3's own
+       layout fails in the timed case, where group 0's core mux output reaches 0.79 of the supply at SS and the
+       first tree buffer absorbs it. No register was simulated.

@@ -106,7 +106,7 @@ FF, final netlist, scan chain list, SPEF of each corner, and the static IR resul
 `MANIFEST.tsv` beside them. The integration notes (`doc/integration.rst`) describe the views and how to use them.
 The first release run, of 528d0cd, passed sign-off but stopped in `make checks`, because the new layout checks'
 make file redefined the layout targets check's macro; 4507f71 renamed them. The commits after 97d458c add the
-simulation of the clock mux select pulse (`tests/cases/clock_mux_glitch`, `runs/clock_mux_glitch.rst`), documents
+simulation of the clock mux select pulse (now `checks/clock_mux_pulse.py`, `runs/clock_mux_glitch.rst`), documents
 and records, and change no input of the build.
 
 Release 1.2 is commit c549d27. It corrects the slice's event credits after a reset sweep. Release 1.1 returned the 6
