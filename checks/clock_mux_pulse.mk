@@ -30,21 +30,24 @@ clock-mux-pulse-timing:
 	    SLICE_DEF=$(CLOCK_MUX_PULSE_SLICE_FINAL)/qpc_slice.def SLICE_SPEF=$(CLOCK_MUX_PULSE_SLICE_PARASITICS)/$(corner).spef)) \
 	exit $$status
 
-# $(call clock_mux_pulse_run,DECK FOLDER,OPTIONS)
+# $(call clock_mux_pulse_run,DECK FOLDER,OPTIONS), which leaves the exit status in result
+clock_mux_pulse_log = $(CLOCK_MUX_PULSE_DIR)/$(1).log
 clock_mux_pulse_run = python3 checks/clock_mux_pulse.py --timing $(CLOCK_MUX_PULSE_TIMING) --work $(CLOCK_MUX_PULSE_DIR)/$(1) $(2) \
-  > $(CLOCK_MUX_PULSE_DIR)/$(1).log 2>&1; result=$$?; \
-  grep -E '^(PASS|FAIL)' $(CLOCK_MUX_PULSE_DIR)/$(1).log; \
-  grep -q '^\(PASS\|FAIL\) clock mux pulse: ' $(CLOCK_MUX_PULSE_DIR)/$(1).log \
-    || echo "FAIL clock mux pulse: no verdict, see $(CLOCK_MUX_PULSE_DIR)/$(1).log"; \
-  echo "figures in $(CLOCK_MUX_PULSE_DIR)/$(1)/summary.tsv and results.tsv";
+  > $(clock_mux_pulse_log) 2>&1; result=$$?; \
+  grep -q '^\(PASS\|FAIL\) clock mux pulse: ' $(clock_mux_pulse_log) \
+    || echo "FAIL clock mux pulse: no verdict, see $(clock_mux_pulse_log)" >> $(clock_mux_pulse_log);
 
 check-clock-mux-pulse: clock-mux-pulse-timing
-	@$(call clock_mux_pulse_run,decks) exit $$result
+	@$(call clock_mux_pulse_run,decks) \
+	grep -E '^(PASS|FAIL)' $(call clock_mux_pulse_log,decks); \
+	echo "figures in $(CLOCK_MUX_PULSE_DIR)/decks/summary.tsv and results.tsv"; \
+	exit $$result
 
 # every mux drawn as release 1.3's OA22 on the same chains, whose pulse must fail the check
 check-fail-cases-clock-mux-pulse: clock-mux-pulse-timing
 	@$(call clock_mux_pulse_run,decks_oa22,--mux-form OA22) \
 	if [ $$result -eq 0 ]; then echo "FAIL clock-mux-pulse passed the OA22 form"; exit 1; fi; \
-	if grep -qE '^FAIL clock mux pulse: [0-9]+ of [0-9]+ mux cases' $(CLOCK_MUX_PULSE_DIR)/decks_oa22.log; then \
-	  echo "PASS clock-mux-pulse fails on the OA22 form"; \
-	else echo "FAIL clock-mux-pulse did not run the OA22 form to a verdict"; exit 1; fi
+	if grep -qE '^FAIL clock mux pulse: [0-9]+ of [0-9]+ mux cases' $(call clock_mux_pulse_log,decks_oa22); then \
+	  echo "PASS clock-mux-pulse fails on the OA22 form:"; \
+	  grep -E '^FAIL' $(call clock_mux_pulse_log,decks_oa22) | sed -n '1,2p;$$p' | sed 's/^/    /'; \
+	else echo "FAIL clock-mux-pulse did not run the OA22 form to a verdict, see $(call clock_mux_pulse_log,decks_oa22)"; exit 1; fi
