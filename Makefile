@@ -10,6 +10,7 @@ include tools/handoff.mk
 include checks/checks.mk
 include checks/handoff_layout.mk
 include checks/spare_cells.mk
+include checks/clock_mux_pulse.mk
 
 .PHONY: help synth-slice synth-top floorplan-slice floorplan-top gp-slice gp-top place-slice place-top \
   cts-slice route-slice gds-slice views-slice check-place-slice equiv-slice early-slice early-top check-layout-slice abstract-slice bench-slice bench-top ci
@@ -36,6 +37,7 @@ help:
 	@echo "checks                        the project's own checks of the routed hierarchy (build/checks)"
 	@echo "check-fail-cases              each own check run once on a bad input, which it must fail"
 	@echo "check-spare-cells             spare groups of both levels' final layouts (part of checks)"
+	@echo "check-clock-mux-pulse         select pulse of every clock mux through its tree, simulated (part of checks)"
 	@echo "spare-cells-table             table of both levels' spare groups in runs/, from the final DEFs"
 	@echo "ci                            the checks of every landing"
 

@@ -5,14 +5,16 @@ CLOCK_MUX_PULSE_TOP_PARASITICS ?= build/signoff/qpc_top/parasitics
 CLOCK_MUX_PULSE_SLICE_FINAL ?= build/qpc_slice/final
 CLOCK_MUX_PULSE_SLICE_PARASITICS ?= build/signoff/qpc_slice/parasitics
 CLOCK_MUX_PULSE_SLICE_VIEWS ?= build/qpc_slice/views
-CLOCK_MUX_PULSE_SLICE_LIB_SS ?= $(CLOCK_MUX_PULSE_SLICE_VIEWS)/qpc_slice_slow.lib
-CLOCK_MUX_PULSE_SLICE_LIB_TT ?= build/qpc_top/slice_views/qpc_slice_typical.lib
-CLOCK_MUX_PULSE_SLICE_LIB_FF ?= $(CLOCK_MUX_PULSE_SLICE_VIEWS)/qpc_slice_fast.lib
+CLOCK_MUX_PULSE_SLICE_LIB_SS ?= $(CLOCK_MUX_PULSE_SLICE_VIEWS)/qpc_slice_free_slow.lib
+CLOCK_MUX_PULSE_SLICE_LIB_TT ?= $(CLOCK_MUX_PULSE_SLICE_VIEWS)/qpc_slice_free_typical.lib
+CLOCK_MUX_PULSE_SLICE_LIB_FF ?= $(CLOCK_MUX_PULSE_SLICE_VIEWS)/qpc_slice_free_fast.lib
 CLOCK_MUX_PULSE_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 CLOCK_MUX_PULSE_OPENROAD := openroad -no_splash -threads 2 -exit
 CLOCK_MUX_PULSE_TIMING := $(CLOCK_MUX_PULSE_DIR)/timing
 
 .PHONY: check-clock-mux-pulse check-fail-cases-clock-mux-pulse clock-mux-pulse-timing
+checks: check-clock-mux-pulse
+check-fail-cases: check-fail-cases-clock-mux-pulse
 
 # one timer session: $(call clock_mux_pulse_session,SCRIPT,CORNER,LOG NAME,DESIGN FILES)
 clock_mux_pulse_session = CORNER=$(2) OUT_DIR=$(CLOCK_MUX_PULSE_TIMING) PLATFORM_DIR=$(CLOCK_MUX_PULSE_PLATFORM) $(4) \
