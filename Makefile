@@ -112,3 +112,13 @@ signoff-top: gds-top signoff-layout-top
 	python3 signoff/power/bumps.py build/qpc_top/floorplan/qpc_top.def --check
 	$(SIGNOFF) run signoff/qpc_top.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/qpc_top.toml -j $(SIGNOFF_JOBS) -D ir=shift --only power,ir --out build/signoff/qpc_top_shift
+
+# pictures of each level's spare groups for the run records: spare gates red, spare flip-flops blue
+SPARE_IMAGE_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+runs/qpc_slice_spares.png: build/qpc_slice/final/qpc_slice.def flow/common/spare_image.py
+	python3 flow/common/spare_image.py $< build/qpc_slice/final/spares.ppm 900 $(SPARE_IMAGE_LEFS)
+	convert build/qpc_slice/final/spares.ppm -colors 16 -strip $@
+runs/qpc_top_spares.png: build/qpc_top/final/qpc_top.def build/qpc_slice/views/qpc_slice.lef flow/common/spare_image.py
+	python3 flow/common/spare_image.py $< build/qpc_top/final/spares.ppm 900 $(SPARE_IMAGE_LEFS) build/qpc_slice/views/qpc_slice.lef
+	convert build/qpc_top/final/spares.ppm -colors 16 -strip $@
