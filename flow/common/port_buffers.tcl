@@ -1,7 +1,8 @@
 # Port buffers
 # The flow buffers every port ahead of global placement, but the timing-driven placer may take an input
-# buffer out again and leave the port on a gate (the top's res_ready on an AND3 and a hold buffer). Any port
-# whose net meets a cell other than one buffer gets a buffer of its own again, placed at the port.
+# buffer out again and leave the port on a gate (the top's res_ready on an AND3 and a hold buffer), and the
+# repair after the tree took out the buffer put back here. Any port whose net meets a cell other than one
+# buffer gets a buffer of its own again, placed at the port, and every port buffer is then kept as it is.
 
 proc port_buffer_master { inst } {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
@@ -47,4 +48,23 @@ proc buffer_bare_ports { buffer_cell skipped } {
     incr count
   }
   puts "port buffers added: $count"
+
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $skipped [$bterm getName]] >= 0 } {
+      continue
+    }
+    set buffer ""
+    if { [$bterm getIoType] eq "INPUT" && [llength [$net getITerms]] == 1 } {
+      set buffer [[lindex [$net getITerms] 0] getInst]
+    } elseif { [$bterm getIoType] eq "OUTPUT" && [$net getFirstOutput] ne "NULL" } {
+      set buffer [[$net getFirstOutput] getInst]
+    }
+    if { $buffer ne "" && [port_buffer_master $buffer] } {
+      $buffer setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "port buffers kept as they are: $kept"
 }

@@ -1,5 +1,50 @@
 source [file join [file dirname [info script]] scan_trace.tcl]
 
+# the clock port behind a flop's clock pin, through clock gates and repeaters, before the tree is built
+proc scan_clock_root { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  for { set depth 0 } { $net ne "NULL" && $depth < 8 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set driver_inst [$driver getInst]
+    set input [$driver_inst findITerm CLK]
+    if { $input eq "NULL" } {
+      set input [$driver_inst findITerm A]
+    }
+    if { $input eq "NULL" } {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# A chain's scan input is timed on clk. A chain that started on a ring_clk flop would put that port on a
+# crossing into ring_clk, whose delay bound in functional mode must also carry the hold padding that shift
+# mode needs ahead of the later ring tree (3 to 19 ps left at SS on the five chains that did). So the
+# clk flop nearest the front among a chain's first units moves to the front.
+proc scan_clk_first { order_units lookahead } {
+  set limit [expr { min($lookahead, [llength $order_units]) }]
+  for { set index 0 } { $index < $limit } { incr index } {
+    set members [lindex $order_units $index 2]
+    if { [llength $members] == 1 && [scan_clock_root [lindex $members 0]] eq "clk" } {
+      if { $index == 0 } {
+        return $order_units
+      }
+      set unit [lindex $order_units $index]
+      return [linsert [lreplace $order_units $index $index] 0 $unit]
+    }
+  }
+  utl::error FLW 933 "no clk flop among the first $limit units of a chain"
+}
+
 # stitches the scan flops of a globally placed block into chain_count chains, from scan_in[k]
 # to scan_out[k], each through one band of the core
 proc scan_stitch { chain_count report_path } {
@@ -55,15 +100,17 @@ proc scan_stitch { chain_count report_path } {
   set strips_per_band 6
   set orders {}
   foreach band $bands {
-    set order {}
+    set ordered_units {}
     set size [llength $band]
     for { set strip 0 } { $strip < $strips_per_band } { incr strip } {
       set first [expr { $strip * $size / $strips_per_band }]
       set last [expr { ($strip + 1) * $size / $strips_per_band - 1 }]
       set direction [expr { $strip % 2 ? "-increasing" : "-decreasing" }]
-      foreach unit [lsort -integer $direction -index 0 [lrange $band $first $last]] {
-        lappend order {*}[lindex $unit 2]
-      }
+      lappend ordered_units {*}[lsort -integer $direction -index 0 [lrange $band $first $last]]
+    }
+    set order {}
+    foreach unit [scan_clk_first $ordered_units 64] {
+      lappend order {*}[lindex $unit 2]
     }
     lappend orders $order
   }
