@@ -186,7 +186,7 @@ it must constrain the following.
    * - ``test_mode``
      - no arc in any view
      - Set it as a case analysis in each of the chip's modes, matching the view read, and change it only with
-       every clock stopped low (see `Scan`_ for the hazard this leaves).
+       every clock stopped low (see `Scan`_).
    * - ``scan_en``
      - In ``shift``, setup before the rising edge of ``scan_clk`` and hold after its rising and falling edges; in
        ``capture``, the same against ``clk``. The hold after the falling edge of ``scan_clk`` comes from the last
@@ -280,8 +280,8 @@ Clocks
      - every register in shift mode, one delay step later for each shift group
 
 The three clocks are asynchronous to each other. The clock muxes in the top select among them by ``test_mode`` and
-``scan_en`` (specification, section Clocks, resets and modes). Both pins must change only while every clock is
-stopped.
+``scan_en`` (specification, section Clocks, resets and modes). Both pins change only while ``clk``, ``ring_clk``
+and ``scan_clk`` are all stopped low.
 
 The top's constraints create each clock at its pin and set no source latency on ``clk``, ``ring_clk`` or
 ``scan_clk``. The port budgets count from the mean clock arrival at the block's registers, not from the pin. The
