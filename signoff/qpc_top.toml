@@ -106,9 +106,3 @@ scheme = "qualified"
 from = ["u_ring_node.snapshot"]
 to = ["u_ring_node.shadows"]
 reason = "the snapshot is held stable from the request until the acknowledge, synchronized into ring_clk, has let the shadows copy it"
-
-[[crossing]]
-scheme = "other"
-from = ["u_slice*_scan_*_lockup"]
-to = ["u_slice*.scan_in"]
-reason = "scan path into each slice: its scan flops take scan_in only while scan_en is high, which functional and capture modes hold low"
