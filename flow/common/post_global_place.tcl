@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] port_buffers.tcl]
-buffer_bare_ports BUFx3_ASAP7_75t_SL {clk ring_clk scan_clk}
+# PORT_BUFFER_REACH (um), where a level's configuration sets it, also buffers each port whose one buffer stands
+# farther from the pin
+buffer_bare_ports BUFx3_ASAP7_75t_SL {clk ring_clk scan_clk} \
+  [expr { [info exists ::env(PORT_BUFFER_REACH)] ? $::env(PORT_BUFFER_REACH) : "" }]
 
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
 

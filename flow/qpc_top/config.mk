@@ -48,6 +48,10 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/post_global_place.tcl
+# a buffer at each pin whose one buffer stands more than 15 um from it (flow/common/port_buffers.tcl): the event,
+# result, ring and reset ports lie 50 to 80 um from the spine that registers them, and the placer's rebuffers
+# drift towards it; the other ports' buffers stand within 12 um of their pins
+export PORT_BUFFER_REACH      = 15
 export POST_DETAIL_PLACE_TCL  = $(COMMON_FLOW_DIR)/post_detail_place.tcl
 
 # clock tree
