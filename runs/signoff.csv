@@ -28,16 +28,16 @@ qpc_top,bench_shift_from_ns,533
 qpc_top,bench_shift_to_ns,12543
 qpc_top,bench_stream_events_per_cycle,1
 qpc_top,bench_stream_results_per_cycle,1
-qpc_top,cell_area_um2,3494.27
+qpc_top,cell_area_um2,3505.43
 qpc_top,core_area_um2,57292.6
 qpc_top,die_area_um2,59496.6
 qpc_top,excepted_endpoints,1961
 qpc_top,exceptions,23
-qpc_top,hold_slack_ns,0.005272
+qpc_top,hold_slack_ns,0.004172
 qpc_top,max_delays_ns,1.176
 qpc_top,period_ns,1.176
-qpc_top,power_mw,128.63
-qpc_top,setup_slack_ns,0.081636
+qpc_top,power_mw,128.624
+qpc_top,setup_slack_ns,0.054329
 qpc_top,synth_cells,10745
 qpc_top,timed_endpoints,34158
-qpc_top,wire_length_um,301708
+qpc_top,wire_length_um,301392
