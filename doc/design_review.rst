@@ -124,7 +124,9 @@ Changes after the review
 ------------------------
 
 Later changes to the architecture are checked in the same way and listed here. Findings 15 and 16 refine the plan's
-wording of squash and replay, and the specification states the refined rule.
+wording of squash and replay, and the specification states the refined rule. Rows 32 to 35 are the findings of the
+review of revision 2.0, worked from the requirements, the plan and the release 1.3 records. Their figures come from
+run ``release-2.0`` (``runs/runs.csv``).
 
 .. list-table::
    :header-rows: 1
@@ -324,12 +326,66 @@ The changes made while closing both levels were read against the requirements in
        ``scan_en`` after a capture does this at every core clock mux, and raising ``test_mode`` at every ring
        clock mux. A pulse that passes the clock tree would shift every chain by one bit before the unload. Found
        from the netlist while the mux select was timed for the hand-off views.
-     - serious
+     - serious, closed in release 2.0
      - Release 2.0 builds each mux as an inverter and an AO22, ``(select & test clock) | (!select & functional
-       clock)``, whose output stays low for any select edge while both clocks are low. Release 1.3 keeps the OA22,
-       and its integration notes state the hazard.
+       clock)``, whose output stays low for any select edge while both clocks are low, and the specification and
+       integration notes require the clocks stopped low at every ``test_mode`` and ``scan_en`` edge. Release 1.3
+       keeps the OA22, and its integration notes state the hazard.
      - the clock mux pulse check (run record Clock mux select pulse), a circuit simulation of every mux and its
        tree to the first register at SS, TT and FF with the timer's select skews: on release 2.0 no node moves by
        more than 3 mV. The same chains with the OA22 drawn in fail in the bound case, and release 1.3's own
        layout fails in the timed case, where group 0's core mux output reaches 0.79 of the supply at SS and the
        first tree buffer absorbs it. No register was simulated.
+   * - 32
+     - The top's sign-off gives the slice one Liberty view per corner, and every mode's session reads it. With the
+       functional view named there, the shift and capture sessions lose the ``scan_en`` arcs that those modes'
+       views hold, and the read-back, which compares each view in its own mode only, does not notice. The top holds
+       ``scan_en`` by case analysis in every mode, so its hold into the slices was never timed by the top's sign-off.
+       (Revision 2.0 review, R1)
+     - serious
+     - At each corner the hand-off writes one slice view with ``test_mode`` and ``scan_en`` free, as the other
+       views are written (sign-off's extraction, arc-by-arc timing, ``ring_clk`` as its own clock, the merged
+       ``scan_en`` pin group). The top's layout and sign-off read it, ``make handoff`` ships the same file, the
+       read-back compares it in all three modes, and the flat read-back times ``scan_en`` into the slices with it
+       free.
+     - the top's sign-off, which reads the free views (run ``release-2.0``, SIGNOFF PASS, levels passed on the
+       same slice GDS); ``make handoff``, which ships the three free views with the digests that the top's sign-off
+       judged and reads each back in functional, shift and capture mode at SS, TT and FF (view less flat -1.9 to
+       +1.0 ps), and whose flat read-back of the top times ``scan_en`` into each slice with the free view;
+       ``make check-fail-cases``, where a free view with its ``scan_en`` hold arc moved by 20 ps, and the top read
+       flat with one 300 ps short, fail
+   * - 33
+     - The new mux cell breaks every script and model that names the ``OA22``. The scan enable constraints of the
+       hand-off and of its read-back select the core muxes by ``ref_name =~ OA22*`` and stop with 0 of 5; dropping
+       that selection brings back the timer's low-phase reading of the select, which put the top's ``scan_en``
+       arcs 4,486 ps (setup) and 3,782 ps (hold) off at SS. The benches' cell models hold only the ``OA22``, so the
+       wrapper does not elaborate. (Revision 2.0 review, R2)
+     - serious
+     - The muxes are found by instance path, the ``AO22``'s pins take the clock and select roles, the cell models
+       hold the ``AO22``, and the pulse simulation runs on it.
+     - sign-off's bench, gatesim, equiv and rtl checks at both levels on the RTL, synthesized and final netlists with the
+       ``AO22`` (run ``release-2.0``, SIGNOFF PASS); ``make handoff``, whose scan enable constraints select the 5
+       core muxes by instance path and whose constraints check equals sign-off's reading in every file; the clock
+       mux pulse check in ``make checks`` (at most 2 mV, 0.003 of the supply, over 30 muxes, 4 cases and 3
+       corners) and its ``OA22`` bad input in ``make check-fail-cases`` (run record Clock mux select pulse)
+   * - 34
+     - Sizing the whole top at 53% gives about 86,000 um2, over its 62,000 um2 goal. Sizing only the top's own logic
+       at 53% shrinks the spine to about 48 um, where a cut meets 993 M5 and 745 M7 tracks, and the payload bus (577)
+       and the slice ports (1,024) leave about 8% of them for local routing and straps. (Revision 2.0 review, R3)
+     - serious
+     - Only the slice is derived again at 53% with its spare cells counted. The top is built around the slice
+       abstract, the 80 um spine and the channels as before.
+     - ``make checks`` (layout targets): the slice 127.33 by 80.46 um (1.58:1) at a starting utilization of 53.0% with
+       its 360 spare cells counted; the top 339.01 by 175.50 um (59,497 um2, goal 62,000 um2) with channels of
+       10.26 um; sign-off's goals at both levels
+   * - 35
+     - The slice's logic area outside macros and halos is about 6,100 um2, so a 20 um grid gives about 15 spare
+       groups, not 24, and the top's spine about 30, not 40. Release 1.2's change in metal would need 9 ``AO22``,
+       five groups at two a group, where a 30 um circle in its band holds about four. One tie cell a group would
+       drive 28 inputs against the fanout limit of 24. (Revision 2.0 review, R4)
+     - minor
+     - Groups on a pitch of about 16 um, 3 ``AO22`` a group, two tie cells a group, and the percentages restated.
+     - ``make checks`` (spare cells): 24 groups in the slice and 42 in the top, every spare kind within 19.8 um
+       (slice) and 16.7 um (top) of every logic cell, every input tied and every output open, the spare flops on
+       the tree and in no chain; it fails on a removed group and on a connected output (``make
+       check-fail-cases``). The table of groups is ``runs/spare_cells.rst``
