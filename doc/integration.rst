@@ -337,7 +337,9 @@ Each figure is the largest delay that the chip may spend outside the block, coun
 at the block's registers. The smallest is 0 for every clocked port, so the chip's data may change at the clock
 edge. Every clocked input except ``res_ready`` is captured by a register beside its pin, and ``res_ready`` also steers
 the result buffer. Every output is driven by a register beside its pin, and ``evt_ready`` and ``res_valid`` are
-then gated by the synchronized core reset, which changes only on a ``clk`` edge.
+then gated by the synchronized core reset, which changes only on a ``clk`` edge. Each port but the three clock
+ports meets one buffer within 13 um of its pin, which drives the wire to the registers in the spine, so the
+chip's driver sees the pin and a short wire, as the Liberty views give it.
 
 The scan ports are timed on ``clk`` in functional and capture mode, because the check at a scan flop's scan input
 does not follow ``scan_en``. The chip may hold them still outside test. In capture mode ``ring_in`` and ``ring_op``
@@ -423,7 +425,8 @@ every flop then takes its scan input.
 ``test_mode`` and ``scan_en`` select the mode (specification, section Clocks, resets and modes) and must change
 only with every clock stopped low. Each clock mux passes its clock only while the select and the clock agree, so
 ``scan_en`` must also stay still while any group's delayed clock is high. The shift and capture views give this as
-the arcs of ``scan_en``, in ps at the smallest input slew of each table (run ``release-1.3``).
+the arcs of ``scan_en``, in ps at the smallest input slews of each table, the larger of the rise and fall
+constraints (run ``release-2.0``).
 
 .. list-table::
    :header-rows: 1
@@ -435,29 +438,29 @@ the arcs of ``scan_en``, in ps at the smallest input slew of each table (run ``r
      - set before a ``clk`` rise (capture)
      - held after a ``clk`` rise (capture)
    * - SS
-     - 448
-     - 620
-     - 5,630
-     - 873
-     - 346
+     - 473
+     - 4,754
+     - 5,051
+     - 735
+     - 420
    * - TT
-     - 301
-     - 434
-     - 3,626
-     - 594
-     - 252
+     - 319
+     - 3,187
+     - 3,227
+     - 501
+     - 294
    * - FF
-     - 221
-     - 332
-     - 2,544
-     - 444
-     - 203
+     - 238
+     - 2,332
+     - 2,247
+     - 373
+     - 225
 
 The hold after a fall is set by the last shift group's core clock mux, whose ``scan_clk`` lags the pin by four delay
-lines, 5.8 ns at SS on a falling edge. The other figures are set by scan enable pins of top flops, and the capture
+lines. The other figures are set by scan enable pins of top flops, and the capture
 setup by ``u_slice0``. Release 1.3's slice views held no hold arc of ``scan_en``. The free view adds one, so the hold
 after a ``scan_clk`` rise is now set by ``u_slice3``, whose registers take that rise four delay lines late (about
-4.6 ns at SS). It stays within the hold after the following fall. With a running clock there is no instant at SS at
+4.75 ns at SS). It stays within the hold after the following fall. With a running clock there is no instant at SS at
 which ``scan_en`` may change, so the tester stops the clock of the mode low, waits out the hold, changes ``scan_en``
 and waits the setup before the next edge.
 
@@ -556,10 +559,9 @@ shift run. The register files are counted with at least the specification's 2.0 
 Figures
 -------
 
-The figures below come from run ``release-1.3`` (``runs/runs.csv``): ``make signoff`` of commit 97d458c, release
-1.3, in a clean checkout, with the project's own checks, and ``make handoff`` after it in the same checkout, which
-passed. Release 1.3 changes no layout, and every sign-off figure equals release 1.2's. Release 1.1's figures are in
-``runs/release_1_2.rst`` beside them.
+The figures below come from run ``release-2.0`` (``runs/runs.csv``): ``make signoff`` of commit 14060f3, release
+2.0, in a clean checkout, with the project's own checks, and ``make handoff`` after it in the same checkout, which
+passed. Release 1.3's figures are in ``runs/release_2_0.rst`` beside them.
 
 .. list-table::
    :header-rows: 1
@@ -568,44 +570,47 @@ passed. Release 1.3 changes no layout, and every sign-off figure equals release 
      - ``qpc_slice``
      - ``qpc_top``
    * - setup slack at SS, worst mode
-     - +17.4 ps
-     - +128.8 ps
+     - +109.4 ps
+     - +54.3 ps
    * - hold slack at FF, worst mode
      - +7.9 ps
-     - +6.2 ps
+     - +4.2 ps
    * - flat hierarchy, register to register
      -
-     - setup +58.2 ps at SS, hold +6.1 ps at FF (functional mode +6.2 ps)
-   * - ``clk`` insertion delay, mean at the registers
+     - setup +79.4 ps at SS, hold +4.2 ps at FF
+   * - ``clk`` insertion delay at the registers, mean of each shift group
      -
-     - 421.5 ps SS, 225.2 ps FF
-   * - ``ring_clk`` insertion delay, mean at the registers
+     - 417.2 to 444.2 ps SS, 223.6 to 244.4 ps FF
+   * - ``ring_clk`` insertion delay at the registers, mean of each shift group
      -
-     - 469.7 ps SS, 249.9 ps FF
+     - 464.4 to 471.7 ps SS, 243.0 to 253.2 ps FF
    * - port skew, port registers against the mean arrival
-     - 7.0 ps
-     - 7.3 ps
+     - 15.1 ps
+     - 10.7 ps
    * - functional skew over the hierarchy at SS
      -
-     - 40.2 ps on ``clk``, 11.7 ps on ``ring_clk``
+     - 27.0 ps on ``clk``, 7.3 ps on ``ring_clk``
    * - shift stagger, closest pair of groups
      -
-     - 929.0 ps at SS, 454.2 ps at FF
+     - 940.1 ps at SS, 454.1 ps at FF
    * - largest shift offset from group 0
      -
-     - 3,920 ps at SS, 1,934 ps at FF
+     - 3,961 ps at SS, 1,960 ps at FF
    * - power at TT, functional and shift (estimate)
-     - 70.6 mW and 9.9 mW
-     - 128.4 mW and 18.6 mW, slices at 23.5 and 3.2 mW
+     - 70.5 mW and 9.8 mW
+     - 128.6 mW and 18.6 mW, slices at 23.5 and 3.2 mW
    * - static IR drop, functional, ``VDD`` and ``VSS`` (estimate)
-     - 0.25% and 0.25%
-     - 0.96% and 1.21%
+     - 0.31% and 0.28%
+     - 0.87% and 0.89%
    * - static IR drop, shift, ``VDD`` and ``VSS`` (estimate)
-     - 0.03% and 0.03%
-     - 0.18% and 0.19%
+     - 0.04% and 0.03%
+     - 0.20% and 0.17%
    * - hand-off read-back, view less flat, every port, mode and corner, setup and hold
-     - -2.3 to +1.2 ps
-     - -3.7 to +3.3 ps
+     - -1.9 to +1.0 ps (the free view alike)
+     - -2.3 to +2.4 ps
+   * - spare groups, farthest spare kind from a logic cell
+     - 24 groups, 19.8 um
+     - 42 groups, 16.7 um
 
 The slack figures include paths through the register files, and the power and IR figures their power, so these
 rest on the typical-only register-file models and are estimates. The worst setup and hold paths of both levels do
