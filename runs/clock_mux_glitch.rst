@@ -147,6 +147,21 @@ windows and peaks are the same to the last digit (all 30 windows, and every node
 at group 0's core mux at SS a window of 48.6 ps (timed), 48.8 ps (worst) and 80.4 ps (bound), with the mux output at
 497 mV and 504 mV. The same chains with the AO22 drawn in (``--mux-form AO22``) pass, with 2 mV at most.
 
+The release run (``release-2.0``, commit 14060f3) ran the check in ``make checks`` and its bad input in ``make
+check-fail-cases`` on the final layouts of both levels, with the top's new port buffers (``test_mode`` now meets a
+buffer at its pin, which moves the ring muxes' select edges)::
+
+    PASS FF core 4: largest excursion 3 mV (0.003 of the supply) at _5152_ (worst), 8 nodes to
+    u_slice3/u_ring_node.snapshot[17]$_SDFFE_PP0P_/CLK, AO22x2_ASAP7_75t_SL
+    PASS clock mux pulse: 30 muxes in 4 cases, every node within 10% of the supply
+
+    FAIL SS core 0 bound: 5 of 5 nodes above 63 mV, 642 mV (1.02 of the supply) at stage 5
+    (clknet_leaf_35__5144_), window 115.2 ps, OA22x2_ASAP7_75t_SL
+    FAIL clock mux pulse: 27 of 120 mux cases put a node above 10% of the supply
+    PASS clock-mux-pulse fails on the OA22 form
+
+The table below gives the release run's figures for release 2.0.
+
 Results
 -------
 
@@ -173,11 +188,11 @@ Largest excursion from the starting level, as a share of the supply, over the 30
      - 0.07
      - 0.00
      - 1.03
-     - 15 of 30
-     - 30 of 120
+     - 17 of 30
+     - 27 of 120
      - FAIL
    * - release 2.0, AO22
-     - 0.004
+     - 0.003
      - 0.000
      - 0.003
      - 0 of 30
@@ -188,11 +203,12 @@ In release 1.3 the timed pulse of group 0's core mux rose to 0.77 to 0.79 of the
 one buffer (``rebuffer1766``) sat between the two select paths. The first tree buffer absorbed it, leaving
 65 mV to 155 mV. The margin recorded then was 27 ps of window at SS.
 
-In release 2.0 one net drives both the inverter input and the select pin at every mux, group 0 included, so the
-timed window is the inverter delay alone (14.0 ps to 18.1 ps at SS in the AO22's decks). The OA22 drawn on that
+In release 2.0 the timed window at SS is the inverter delay alone at nine of the ten muxes, 14.2 ps to 17.9 ps in
+the AO22's decks. At group 0's ring mux the select reaches its pin 36.7 ps after the inverted select has fallen,
+so the timed window there is closed. The OA22 drawn on that
 layout stays below 10% in the timed and worst cases and fails only in the bound, so its failure rests on the bound
 case. The AO22's output moves by 3 mV at most as the select switches, and no node behind it moves by as much as
-1 mV.
+1 mV (run ``release-2.0``).
 
 Not simulated
 -------------

@@ -2,7 +2,7 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of both levels into ``build/handoff/qpc_slice`` and ``build/handoff/qpc_top``
-from release 1.2's final layouts and their sign-off runs, and then checks them. It rebuilds no layout. A missing
+from the final layouts of the build and their sign-off runs, and then checks them. It rebuilds no layout. A missing
 input stops it, and each level's two sign-off runs (the functional and the shift workload) must have judged the
 final DEF, GDS and constraints at hand, or the level's ``signoff.txt`` fails with the files that changed. The
 integration notes describe each view and how the chip reads it.
@@ -144,7 +144,8 @@ but no hold arc. A port whose worst flat path crosses between ``clk`` and ``ring
 that ignores the capture clock's latency, which no arc can hold, so it is compared on its worst path within one
 clock and listed with its crossing slack.
 
-Figures of run ``release-1.3``, view less flat in ps, equal to those of the development run ``handoff-1.3-dev``:
+Figures of run ``release-2.0``, view less flat in ps (release 1.3's: slice -2.3 to +1.2, top -3.7 to +3.3, worst
+optimism 3.3):
 
 .. list-table::
    :header-rows: 1
@@ -156,37 +157,43 @@ Figures of run ``release-1.3``, view less flat in ps, equal to those of the deve
      - hold, outputs
      - worst optimism
    * - ``qpc_slice``, every mode, SS to FF
-     - -0.0 to +1.2
-     - -2.3 to -0.2
-     - -1.5 to -0.0
-     - -0.2 to +1.2
-     - 1.2
+     - -0.0 to +1.0
+     - -1.9 to -0.2
+     - -1.2 to -0.0
+     - -0.1 to +1.0
+     - 1.0
+   * - ``qpc_slice`` free view, read in every mode, SS to FF
+     - -0.0 to +1.0
+     - -1.9 to -0.2
+     - -1.2 to -0.0
+     - -0.1 to +1.0
+     - 1.0
    * - ``qpc_top``, func, SS to FF
-     - -1.2 to +3.3
-     - -3.7 to -2.0
-     - -2.5 to +1.2
-     - +1.4 to +3.3
-     - 3.3
+     - -0.4 to +2.4
+     - -2.3 to +0.3
+     - -2.0 to +0.5
+     - -0.7 to +1.6
+     - 2.4
    * - ``qpc_top``, shift, SS to FF
-     - -2.8 to +0.5
-     - -1.2 to +0.2
-     - -0.2 to +3.0
-     - -0.5 to +0.7
-     - 3.0
+     - -0.1 to +1.0
+     - -0.5 to +0.2
+     - -0.5 to +0.5
+     - -0.8 to +1.2
+     - 1.2
    * - ``qpc_top``, capture, SS to FF
-     - -1.2 to +2.6
-     - -3.3 to -2.0
-     - -2.1 to +1.2
-     - +1.4 to +2.6
-     - 2.6
+     - -0.4 to +0.7
+     - -0.4 to +0.2
+     - -0.1 to +0.5
+     - -0.7 to +0.4
+     - 0.7
 
-Every flat worst slack equals sign-off's (for example 129.7 ps setup and 22.3 ps hold at the top's ``func`` SS,
-17.4 and 29.0 ps at the slice's), and no port of sign-off is 1 ps or more away. The slice's inputs are compared
-exactly where sign-off's worst path at the endpoint starts at the port (15 of 123 inputs at setup, 116 of 118 at
+Every flat worst slack equals sign-off's (for example 55.0 ps setup and 27.9 ps hold at the top's ``func`` SS,
+109.4 and 24.1 ps at the slice's), and no port of sign-off is 1 ps or more away. The slice's inputs are compared
+exactly where sign-off's worst path at the endpoint starts at the port (15 of 123 inputs at setup, 122 of 123 at
 hold), and elsewhere sign-off's endpoint slack must not lie above the flat one. The crossing ports are the slice's
-``scan_in[7:3]`` and ``scan_out[6:2]`` in ``func`` mode: the worst at SS is ``scan_in[4]`` into
-``ring_reset_n$_DFF_P_/SI``, +17.4 ps, sign-off's worst setup slack of the slice. The top has none. The top's reset
-readings are within 3.3 ps, ``ring_rst_n`` optimistic by 2.1 to 3.3 ps.
+``scan_out[6:2]`` in ``func`` mode, the worst at SS ``scan_out[6]`` from ``ring_clk`` to ``clk`` with 298.0 ps.
+Release 1.3's ``scan_in[7:3]`` no longer cross, since every slice chain starts at a ``clk`` flop. The top has none.
+The top's reset readings lie within -0.4 to +2.2 ps, ``ring_rst_n`` the most optimistic.
 
 The read-back fails on the slice's capture view at FF with one arc moved by 20 ps::
 
@@ -196,39 +203,58 @@ Abstracts and streams
 ---------------------
 
 Both LEFs obstruct the whole die on every layer that their level uses, pins included, and carry every pin of the
-DEF with its rectangles. The top's abstract left M9 open beside its supply straps, where a chip router could run a
-signal; it now obstructs the 134 gaps between the straps and keeps the straps, its supply pins, open for the bumps.
+DEF with its rectangles. The top's abstract obstructs the gaps of M9 between its supply straps and keeps the straps,
+its supply pins, open for the bumps.
 
-The top's GDS held each shape of every cell that both the kit's GDS and the slice's define twice, from the flow's
-merge by cell name: 20,578 shapes in 191 of its 248 cells, 254 of them in ten via cells and the rest in standard
-cells, among them 297 that the kit's own GDS repeats. The hand-off merge drops exact duplicates and compares every
-cell's merged geometry per layer, texts and placements with the GDS that sign-off judged, which must be equal. Each GDS
-then matches its DEF: 43,473 instances and 16 layers in the slice, 80,677 instances and 31 layers in the top. The
-GDS that sign-off judged fails the same check on 11 layers of the top (V3 holds 105,622 shapes against 52,811).
+The flow's merge writes each shape once (release 1.3's top held 20,578 repeated shapes, dropped then only in the
+hand-off's copy): in run ``release-2.0`` it dropped 20,295 shapes from the top's GDS in 190 of its 241 cells and 438
+from the slice's in 47 of 190, the kit's own repeats among them, and compared every cell's merged geometry per
+layer, texts and placements with the router's stream. Sign-off judges that file, and the hand-off ships it with
+the same digest. Each GDS then matches its DEF: 43,549 instances and 16 layers in the slice, 81,357 instances and
+31 layers in the top.
 
 Not read back
 -------------
 
 - The slice's ``func`` views give the crossing ports arcs that count ``ring_clk``'s insertion, which the maximum
-  delay inside the slice ignores. They are compared with sign-off only. Where the top drives these ports from
-  ``clk``, its sign-off reads the slice's own views the same way, and only flat timing of the hierarchy (``make
-  checks``) times those paths with the latency ignored.
-- The slice's views that the top's sign-off reads (written from ``flow/qpc_slice/views.sdc`` with ``test_mode`` and
-  ``scan_en`` free and the router's own extraction) are not the hand-off's and are not read back. They keep the
-  router's default timing of joint inputs, so their hold arcs at ``evt_data[15]``, ``[18]`` and ``[94]`` are about
-  15 ps pessimistic, and their ``ring_clk`` clock tree tables lie up to 9.9 ps from the hand-off's.
-- Those slice views have no hold arc on ``scan_en``, so the top's readings do not see its hold inside the slices.
-  The last group's clock mux, whose hold is later, covers it.
-- The top's flat reading takes the slices by their views, as its sign-off does. Flat timing of both netlists is
-  ``make checks``.
+  delay inside the slice ignores. They are compared with sign-off only, and the top's sign-off reads the slice's
+  free views the same way; only flat timing of the hierarchy (``make checks``) times those paths with the latency
+  ignored.
+- The top's flat reading takes the slices by their free views, as its sign-off does. Flat timing of both netlists
+  is ``make checks``.
 - The views are read by OpenSTA alone. They declare ``same_signal``, ``ways_through`` and ``behind_joint_inputs``
   and give early delays in second timing groups marked ``sdf_cond : "1'b1"``, which another timer may not accept.
-- The slice's GDS stays the file that sign-off judged, with the kit's own 427 duplicate shapes in 46 cells.
 - The register file cells in both GDS files are empty, because the kit has no layout for them.
 - The IR results are sign-off's files, copied unchanged.
 
-Runs
-----
+Release run
+-----------
+
+In run ``release-2.0`` ``make signoff`` of commit 14060f3 ran in a clean checkout with an empty ``build/`` and ended
+with exit status 0 after 72 min 46 s, both levels built from the RTL. ``make -j3 handoff`` followed in the same
+checkout and passed after 9 min 5 s, with the figures above. The slice's three free views, which the top's layout
+and sign-off read, are shipped with the digests that the top's sign-off judged, and the top's GDS, written with each
+shape once by the flow (20,295 repeated shapes dropped in 190 of 241 cells), is the file that sign-off judged. Its
+closing lines::
+
+    PASS build/handoff/qpc_slice/qpc_slice_free_slow.lib: sha256 bb048557f702a280, the build/qpc_slice/views/qpc_slice_free_slow.lib that build/signoff/qpc_top/report.json judged
+    PASS build/handoff/qpc_top/qpc_top.gds: sha256 10ad38e115173a30, the build/qpc_top/final/qpc_top.gds that build/signoff/qpc_top/report.json judged
+    PASS qpc_top lef: 0 failed
+    PASS manifest build/handoff/MANIFEST.tsv: 81 files of 2 levels, 535.0 MB
+
+The flat read-back of the top in shift mode times ``scan_en`` into each slice with the free view. At SS the hold
+after a ``scan_clk`` rise reads -1,199.2 ps flat at ``u_slice0`` and -4,765.5 ps at ``u_slice3``, which leaves
++0.5 ps within the top view's arc, so ``u_slice3`` sets the arc (4,754 ps at SS in the integration notes).
+
+The first read-back of this revision, on the development build of a392cc6, failed: the top's functional views at
+SS and TT were optimistic for the hold of ``evt_data[121]`` by 5.8 and 5.6 ps. That port drove 13.6 fF of wire to a
+rebuffer 55 um from its pin, which flat timing reads through the wire's resistance and the view lumps at the pin.
+With a buffer at each top pin whose buffer stood more than 15 um away, the worst optimism is 2.4 ps.
+
+Earlier release runs
+--------------------
+
+Release 1.3's hand-off:
 
 In run ``handoff-1.3-dev`` ``make handoff`` ran on the development build, from release 1.2's layouts and sign-off
 runs. The slice's GDS of that build had been streamed again after its sign-off, which changed only the dates in the
@@ -237,12 +263,10 @@ file, so ``signoff.txt`` failed on it until the file that sign-off judged was pu
 sessions at a time), the abstracts, streams and manifest (78 files, 532.6 MB). The new failure cases of ``make
 check-fail-cases`` took 1 min 2 s and failed as they must.
 
-Release run
------------
-
 In run ``release-1.3`` ``make signoff`` of commit 97d458c ran in a clean checkout with an empty ``build/`` and ended
 with exit status 0 after 52 min 44 s. ``make -j3 handoff`` followed in the same checkout at its first attempt and
-passed after 7 min 46 s (157 MB for the slice, 352 MB for the top), with the figures above. Its closing lines::
+passed after 7 min 46 s (157 MB for the slice, 352 MB for the top), with view less flat -2.3 to +1.2 ps at the
+slice and -3.7 to +3.3 ps at the top. Its closing lines::
 
     qpc_slice_eco1 PASS build/signoff/qpc_slice_eco1: 5 judged files unchanged
     qpc_top_eco1 PASS build/signoff/qpc_top_eco1: 5 judged files unchanged
@@ -253,9 +277,6 @@ passed after 7 min 46 s (157 MB for the slice, 352 MB for the top), with the fig
 
 In the same checkout ``make check-fail-cases`` ran for 5 min 40 s, and each of its 16 cases, the five new ones
 among them, failed on its bad input.
-
-Earlier release runs
---------------------
 
 In run ``release-1.2`` ``make signoff`` of commit c549d27 ran in a clean checkout and ended with exit status 0 after
 55 min. ``make handoff`` followed in the same checkout and passed after 2 min 40 s, reading back the top's

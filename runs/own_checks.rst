@@ -206,3 +206,41 @@ Release 1.3 changes no layout. In run ``release-1.3`` ``make checks`` passed on 
 figures of release 1.2 (flat setup +58.2 ps at SS and hold +6.1 ps at FF, stagger 929.0 and 454.2 ps, skew 40.2 and
 11.7 ps). The hand-off's checks (constraints, timing read-back, abstracts, streams and manifest) are recorded in
 ``runs/handoff.rst``, and ``make check-fail-cases`` now holds 16 cases.
+
+Release 2.0 checks
+------------------
+
+Release 2.0 builds both levels from the RTL, and ``make checks`` judges that hierarchy. The release 1.2 checks of
+the ECO (top unchanged, ECO comparison, release 1.1's testbench on the patched RTL) left the main line with the
+ECO flow; the credit check runs the locked bench's stand-alone slice on ``rtl/`` (``make check-credit``, bad input
+``tests/cases/checks_credit/release_1_1_rule.patch``). Two checks are new, each seen to fail on its bad input. In
+run ``release-2.0`` every check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, register to register, worst mode
+     - setup +79.4 ps at SS, hold +4.2 ps at FF
+   * - clocks
+     - stagger 940.1 ps at SS and 454.1 ps at FF, largest offset 3,961 ps; skew 27.0 ps on ``clk`` and 7.3 ps on
+       ``ring_clk`` at SS
+   * - scan shift
+     - 40 chains of 533 to 604 flops and the slice's 8 of 531 to 532 shifted through
+   * - four-state, window depth
+     - no unknown control output in 358 cycles; depth 6 equal to depth 8 over 1,026,747 ``clk`` cycles
+   * - layout targets
+     - SLVT slice 1.8%, top 6.7%, hierarchy 3.1%; hold buffers slice 5.5% (1,935), top 7.6% (3,504), hierarchy
+       6.0%; slice 127.33 x 80.46 um (1.583), 53.0% with 360 spare cells; channels 10.26 um
+   * - credit
+     - 6 credits at all 13 counts of the resets run and the random seed 3 run
+   * - spare cells (``make check-spare-cells``, new)
+     - slice 24 groups, every spare kind within 19.8 um of each of 15,858 logic cells; top 42 groups, within
+       16.7 um of 23,559; inputs tied, outputs open; spare flops 5 (slice) and 4 (top) tree buffers below the
+       core clock and in no chain. Bad inputs: a group removed, a spare output connected
+   * - clock mux pulse (``make check-clock-mux-pulse``, new)
+     - 30 mux and corner chains in 4 cases, every node within 0.003 of the supply. Bad input: the same chains with
+       release 1.3's ``OA22``, 27 of 120 cases over 10% (``runs/clock_mux_glitch.rst``)
+
+``make check-fail-cases`` holds 20 cases, and in run ``release-2.0`` each failed on its bad input.

@@ -48,3 +48,8 @@ release-1.2,qpc_top,GDS,128.8,0,6.2,,0,59254,"make signoff of c549d27 (release 1
 handoff-1.3-dev,qpc_top,hand-off,,,,,,,"make handoff of the development build (release 1.2 databases) with the release 1.3 hand-off, passed in 12 min 6 s: 18 views and 18 constraints files, every budget equal to sign-off's; read-back of 36 runs, view less flat -2.3 to +1.2 ps (slice) and -3.7 to +3.3 ps (top), optimism at most 3.3 ps, flat equal to sign-off within 1 ps; LEF and GDS of both levels equal to their DEFs; 78 files, 532.6 MB"
 release-1.3,qpc_slice,GDS,17.4,0,7.9,,0,10176,"make signoff of 97d458c (release 1.3) from a clean checkout, exit 0 after 52 min 44 s: qpc_slice_eco1 SIGNOFF PASS (30 passed), figures equal to release-1.2 (record check passed); hand-off: 9 views and 9 constraints files, view less flat -2.3 to +1.2 ps at every mode and corner, LEF and GDS equal to the DEF"
 release-1.3,qpc_top,GDS,128.8,0,6.2,,0,59254,"make signoff of 97d458c (release 1.3) from a clean checkout, exit 0: qpc_top_eco1 SIGNOFF PASS (31 passed), figures equal to release-1.2; every own check passed, flat setup +58.2 ps at SS, hold +6.1 ps at FF; make -j3 handoff passed in 7 min 46 s (read-back -3.7 to +3.3 ps, every budget equal to sign-off's, GDS with each shape once, 78 files), make equiv-top and make check-fail-cases (16 cases) passed in the same checkout"
+r20-first,qpc_slice,GDS,109.4,0,7.9,,0,10245,"make signoff of 54d4482 (revision 2.0, first release attempt) from a clean checkout: qpc_slice SIGNOFF PASS (29 passed, record passed), 24 spare groups, 17014 placed cells, functional worst +109.4 ps, forwarding loop +114.4 ps; stopped before the top's sign-off on the bump check (feed points written for release 1.3's die)"
+r20-dev,qpc_top,GDS,81.6,0,5.3,,0,59497,"development sign-off of the same layouts with the bump files written again: SIGNOFF FAIL on crossings alone (an entry for the lockup latches into the slices that no crossing matched once every slice chain began at a clk flop; removed in a392cc6); every own check passed; make handoff failed its read-back on evt_data[121], hold 5.8 ps optimistic at SS, the port driving 13.6 fF of wire to a rebuffer 55 um from its pin"
+r20-ports,qpc_top,GDS,54.3,0,4.2,,0,59497,"development build of 1310c5b with a buffer at each top pin whose buffer stood over 15 um away (204 added; slice DEF unchanged): sign-off all passed but levels (the slice's GDS streamed again after its sign-off); top views read back within -2.3 to +2.4 ps"
+release-2.0,qpc_slice,GDS,109.4,0,7.9,,0,10245,"make signoff of 14060f3 (release 2.0) from a clean checkout, exit 0 after 72 min 46 s: qpc_slice SIGNOFF PASS (29 passed) in both IR workloads, record passed; 24 spare groups (360 cells), 17014 placed cells, 127.33 x 80.46 um at 53.0%; IR 0.31% VDD, 0.28% VSS, shift 0.04%, 0.03%; mutants 27/30 and 18/20; hold buffers 5.5%"
+release-2.0,qpc_top,GDS,54.3,0,4.2,,0,59497,"make signoff of 14060f3 (release 2.0) from a clean checkout, exit 0: qpc_top SIGNOFF PASS (30 passed) in both IR workloads, levels and record passed, slice free views read; 42 spare groups (630 cells), 25830 placed cells; IR 0.87% VDD, 0.89% VSS, shift 0.20%, 0.17%; mutants 28/30 and 20/20; every own check passed, flat setup +79.4 ps at SS, hold +4.2 ps at FF, clock mux pulse at most 0.003 of the supply; make -j3 handoff passed in 9 min 5 s (read-back -2.3 to +2.4 ps, 81 files), make equiv-top equivalent, make check-fail-cases (20 cases) passed in the same checkout"

@@ -1,5 +1,5 @@
-Release sign-off summary
-========================
+Release 1.3 sign-off summary
+============================
 
 Excerpt of the output of ``make signoff`` in run ``release-1.3`` (``runs/runs.csv``): commit 97d458c in a clean
 checkout with an empty ``build/``, started on 2026-12-22. Each block is one sign-off run, cut to its check lines and its
