@@ -72,7 +72,7 @@ Open items
 - The clock mux pulse simulation lumps each net at its driver, follows only the branch to the earliest register,
   and simulates no register. The rule that the clocks are stopped low at every `test_mode` and `scan_en` edge is
   the chip's to keep; the block does not check it.
-- The top's hold after a rise of `scan_en` in shift mode is about 4.6 ns at SS, set by `u_slice3`'s shift group,
+- The top's hold after a rise of `scan_en` in shift mode is 4.75 ns at SS, set by `u_slice3`'s shift group,
   and the chip must hold `scan_en` that long (integration notes, Scan).
 - The flat read-back of the top times `scan_en` into the slices with the free view and fails below -5 ps; the
   shift and capture views bound it inside their arcs.
