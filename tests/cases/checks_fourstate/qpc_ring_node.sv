@@ -29,12 +29,13 @@ module qpc_ring_node #(
   logic                    acknowledge;
 
   // enables into clk
+  // The enable registers keep their values over a core reset, so their synchronizers take no core reset:
+  // from the first clk edge after it they show what the ring domain holds. The ring reset sets every
+  // enable to 1, and two clk edges carry that value through.
   for (genvar bit_index = 0; bit_index < ENABLES; bit_index++) begin : g_enable
-    qpc_sync_2ff #(
-      .RESET_VALUE (1'b1)
-    ) u_enable_sync (
+    qpc_sync_2ff u_enable_sync (
       .clk      (clk),
-      .rst_n    (rst_n),
+      .rst_n    (1'b1),
       .data_in  (enables[bit_index]),
       .data_out (enable_sync[bit_index])
     );
