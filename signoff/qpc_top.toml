@@ -60,7 +60,7 @@ output_pct = [0, 40]
 hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, and each slice's scan inputs, tied low in the RTL, are fed from the top's lockup latches"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and each slice's scan inputs, which the RTL wires to the top's scan inputs, are fed from the top's lockup latches"
 
 
 # lockup latches of the scan chains that enter the slices

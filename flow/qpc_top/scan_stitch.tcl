@@ -33,14 +33,15 @@ proc top_scan_port_buffer { block port_name direction { net "" } } {
   return $net
 }
 
-# The RTL ties the slices' scan inputs and the scan outputs low. The ties go, with the buffers
-# that synthesis put between a tie and a port.
+# The RTL wires each slice's scan inputs to the top's scan inputs and ties the scan outputs low. The slice
+# pins are taken off those nets, and the ties, and the buffers that synthesis or placement put between a port or
+# a tie and a slice pin, go with every net that then drives nothing.
 proc top_scan_remove_ties { block slices } {
-  set tie_nets [dict create]
+  set loose_nets [dict create]
   foreach slice $slices {
     foreach iterm [$slice getITerms] {
       if { [regexp {^scan_in\[[0-9]+\]$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
-        dict set tie_nets [[$iterm getNet] getName] 1
+        dict set loose_nets [[$iterm getNet] getName] 1
         $iterm disconnect
       }
     }
@@ -61,22 +62,39 @@ proc top_scan_remove_ties { block slices } {
       set input [[$inst findITerm A] getNet]
       if { $input ne "NULL" && [$input getFirstOutput] ne "NULL" \
           && [string match TIE* [[[[$input getFirstOutput] getInst] getMaster] getName]] } {
-        dict set tie_nets [$input getName] 1
+        dict set loose_nets [$input getName] 1
         odb::dbInst_destroy $inst
       }
     }
   }
+  # a net that only its driver touches goes with that driver, a tie or a repeater; a repeater's input net is
+  # then looked at in turn, up to a port's net, which stays
   set removed 0
-  foreach name [dict keys $tie_nets] {
+  set pending [dict keys $loose_nets]
+  while { [llength $pending] > 0 } {
+    set name [lindex $pending 0]
+    set pending [lrange $pending 1 end]
     set net [$block findNet $name]
     if { $net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0 } {
       continue
     }
-    odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set master_name [[$inst getMaster] getName]
+    if { [string match TIE* $master_name] } {
+      odb::dbInst_destroy $inst
+    } elseif { [top_scan_is_repeater $master_name] } {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if { $input ne "NULL" } {
+        lappend pending [$input getName]
+      }
+    } else {
+      utl::error FLW 947 "net $name of a slice scan input is driven by [$inst getName] ($master_name)"
+    }
     odb::dbNet_destroy $net
     incr removed
   }
-  puts "scan ties removed: $removed"
+  puts "scan ties and buffers removed: $removed"
 }
 
 # Stitches the top's chains after global placement. Group 0 has chains_per_group chains of the

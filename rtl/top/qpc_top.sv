@@ -238,7 +238,9 @@ module qpc_top (
   );
 
   // slices
-  // scan chains are stitched after synthesis, so the slice scan ports are left unused here
+  // Scan chains are stitched after synthesis. Chain k of slice N enters at scan_in[8N + 8 + k], the port
+  // that the stitched chain starts from, so in RTL the slice's chains carry the shift data that the
+  // chip's scan inputs bring; the slice scan outputs are left open here.
   /* verilator lint_off PINCONNECTEMPTY */
   qpc_slice u_slice0 (
     .clk        (core_clock[1]),
@@ -250,7 +252,7 @@ module qpc_top (
     .ring_out   (ring_chain[1]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (8'd0),
+    .scan_in    (scan_in[15:8]),
     .scan_out   (),
     .evt_valid  (dispatch_valid[0]),
     .evt_data   (dispatch_data[0]),
@@ -270,7 +272,7 @@ module qpc_top (
     .ring_out   (ring_chain[2]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (8'd0),
+    .scan_in    (scan_in[23:16]),
     .scan_out   (),
     .evt_valid  (dispatch_valid[1]),
     .evt_data   (dispatch_data[1]),
@@ -290,7 +292,7 @@ module qpc_top (
     .ring_out   (ring_chain[3]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (8'd0),
+    .scan_in    (scan_in[31:24]),
     .scan_out   (),
     .evt_valid  (dispatch_valid[2]),
     .evt_data   (dispatch_data[2]),
@@ -310,7 +312,7 @@ module qpc_top (
     .ring_out   (ring_chain[4]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (8'd0),
+    .scan_in    (scan_in[39:32]),
     .scan_out   (),
     .evt_valid  (dispatch_valid[3]),
     .evt_data   (dispatch_data[3]),
