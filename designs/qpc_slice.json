@@ -72,7 +72,7 @@
       "+test=random +seed=2",
       "+test=random +seed=3"
     ],
-    "instance": "dut.u_slice0",
+    "instance": "dut.u_slice1",
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
