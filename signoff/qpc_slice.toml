@@ -50,7 +50,7 @@ reason = "the descriptor's bits 7:6 and 127:110 are ignored by every event type;
 # a chain that ends on a ring flop; this entry comes first, so it also takes an enable bit that ends a chain
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.*", "ring_op_port*", "ring_reset_n"]
+from = ["u_ring_node.*", "ring_op_port*"]
 to = ["scan_out"]
 reason = "a scan chain may end on any ring flop, as its place decides; scan_out is read only in shift mode, where one scan clock drives both clock ports, and its value in the other modes is unused"
 
