@@ -16,8 +16,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 # mesh from the bumps
 # Each slice draws about 70 mW. The mesh is a 1.5 um strap per rail every 5 um in both directions, the
 # densest that the wide-metal spacing of 1.0 um allows, and the bumps of both rails stand over the
-# middle of each slice (signoff/power/bumps.py). The offsets put the straps under the bumps: VSS at
-# x = 4.39 + 5k and y = 2.0 + 5k um, VDD 2.5 um beyond each.
+# middle of each slice (signoff/power/bumps.py). Each offset runs from the core origin (2.16 um) to a
+# strap's centre line, so the straps lie under the bumps with the VSS centre lines at x = 4.64 + 5k
+# (M9) and y = 2.25 + 5k um (M8), VDD 2.5 um beyond each.
 add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 0.09 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.48 -extend_to_boundary
 
