@@ -7,19 +7,19 @@ qpc_slice,bench_shift_from_ns,533
 qpc_slice,bench_shift_to_ns,12543
 qpc_slice,bench_stream_events_per_cycle,1
 qpc_slice,bench_stream_results_per_cycle,1
-qpc_slice,cell_area_um2,2725.44
+qpc_slice,cell_area_um2,2714.59
 qpc_slice,core_area_um2,9800.97
 qpc_slice,die_area_um2,10245.1
-qpc_slice,excepted_endpoints,722
+qpc_slice,excepted_endpoints,682
 qpc_slice,exceptions,10
-qpc_slice,hold_slack_ns,0.007894
+qpc_slice,hold_slack_ns,0.006971
 qpc_slice,max_delays_ns,1.176
 qpc_slice,period_ns,1.176
-qpc_slice,power_mw,70.5317
-qpc_slice,setup_slack_ns,0.109412
-qpc_slice,synth_cells,12321
+qpc_slice,power_mw,70.9148
+qpc_slice,setup_slack_ns,0.122827
+qpc_slice,synth_cells,12300
 qpc_slice,timed_endpoints,27939
-qpc_slice,wire_length_um,103543
+qpc_slice,wire_length_um,102021
 qpc_top,bench_events_per_cycle,1
 qpc_top,bench_latency_max_cycles,12
 qpc_top,bench_power_from_ns,5543.1
@@ -28,16 +28,16 @@ qpc_top,bench_shift_from_ns,533
 qpc_top,bench_shift_to_ns,12543
 qpc_top,bench_stream_events_per_cycle,1
 qpc_top,bench_stream_results_per_cycle,1
-qpc_top,cell_area_um2,3505.43
+qpc_top,cell_area_um2,3511.91
 qpc_top,core_area_um2,57292.6
 qpc_top,die_area_um2,59496.6
-qpc_top,excepted_endpoints,1961
+qpc_top,excepted_endpoints,1885
 qpc_top,exceptions,23
-qpc_top,hold_slack_ns,0.004172
+qpc_top,hold_slack_ns,0.005762
 qpc_top,max_delays_ns,1.176
 qpc_top,period_ns,1.176
-qpc_top,power_mw,128.624
-qpc_top,setup_slack_ns,0.054329
-qpc_top,synth_cells,10745
+qpc_top,power_mw,130.1
+qpc_top,setup_slack_ns,0.101033
+qpc_top,synth_cells,10743
 qpc_top,timed_endpoints,34158
-qpc_top,wire_length_um,301392
+qpc_top,wire_length_um,303170
