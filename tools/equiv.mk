@@ -11,8 +11,8 @@ equiv-top: $(TOP_EQCHECK_DIR)/result.txt
 $(TOP_EQCHECK_DIR)/result.txt: build/qpc_top/final/qpc_top.gds build/qpc_top/synth/inputs.sha256 $(call script_stamp,tools/eqcheck.yaml tools/equiv.mk)
 	rm -rf $(TOP_EQCHECK_DIR) && mkdir -p $(TOP_EQCHECK_DIR)/in
 	$(GATESYN) ref --top qpc_top $(addprefix --lib ,$(SLOW_LIBS) $(LIB_DIR)/fakeregfile_64x64.lib) --blackbox qpc_slice \
-	  --remove-port scan_out -o $(TOP_EQCHECK_DIR)/in/ref.raw.v $(qpc_top_rtl) > $(TOP_EQCHECK_DIR)/ref.log 2>&1
-	perl -0pe 's/\.scan_in\((?:\{[^}]*\}|[^(){}]*)\)/.scan_in(8'"'"'b0)/g' $(TOP_EQCHECK_DIR)/in/ref.raw.v > $(TOP_EQCHECK_DIR)/in/ref.v
+	  --remove-port scan_out -o $(TOP_EQCHECK_DIR)/in/ref.v $(qpc_top_rtl) > $(TOP_EQCHECK_DIR)/ref.log 2>&1
+	perl -0pi -e 's/\.scan_in\((?:\{[^}]*\}|[^(){}]*)\)/.scan_in(8'"'"'b0)/g' $(TOP_EQCHECK_DIR)/in/ref.v
 	test $$(grep -c "scan_in(8'b0)" $(TOP_EQCHECK_DIR)/in/ref.v) -eq 4
 	perl -0pe 's/(module qpc_top\s*\([^;]*?)(?:,\s*scan_out(?=\s*\))|\bscan_out\s*,\s*)/$$1/s; s/\boutput\s+(\[39:0\]\s*)scan_out\s*;/wire $$1scan_out;/; s/\.scan_in\(\{[^}]*\}\)/.scan_in(8'"'"'b0)/g' \
 	  build/qpc_top/final/qpc_top.v > $(TOP_EQCHECK_DIR)/in/net.v
