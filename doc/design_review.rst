@@ -389,3 +389,31 @@ The changes made while closing both levels were read against the requirements in
        (slice) and 16.7 um (top) of every logic cell, every input tied and every output open, the spare flops on
        the tree and in no chain; it fails on a removed group and on a connected output (``make
        check-fail-cases``). The table of groups is ``runs/spare_cells.rst``
+   * - 36
+     - Each enable crosses into ``clk`` through a two-flop synchronizer that the core reset set to 1, while the
+       enable register that it samples is in the ring domain and keeps its value over a core reset. The counters
+       leave reset on the same edge as the synchronizer, so at edges 5 and 6 after a core release they saw an
+       enable of 1 while the register held 0. With the top node's ``count_enable`` at 0 and the bus busy, the
+       top's counters of cycles with ``evt_ready`` low and of bus words read 2 after a core reset. ``evt_enable``
+       read 1 on the same edges, which the credit start-up hid, and each slice's ``count_enable`` had the same
+       fault, which no commit during the sweep showed.
+     - serious, closed in release 2.1
+     - The enable synchronizers take no core reset, so from the first ``clk`` edge after it they show what the
+       ring domain holds. The ring reset sets every enable to 1, which two ``clk`` edges carry through.
+     - the resets run of the testbench (clk reset with the top count_enable 0), which ends with 4 errors on
+       release 2.0's RTL and passes on release 2.1's RTL, synthesized and final netlists (run ``release-2.1``,
+       SIGNOFF PASS); the four-state check of both resets in ``make checks``, whose bad input, the node without
+       the ring reset of the enables, fails in ``make check-fail-cases``
+   * - 37
+     - The slice's power and IR were measured on ``u_slice0``, which takes about 0.19 events per cycle and none
+       back to back. The workload's back-to-back queue pair (qpn 5) is steered to ``u_slice1``, which takes about
+       0.43 events per cycle and keeps the forwarding and version checks busy. In the slice's shift run its
+       chains shifted out their contents and then held zeros, because the RTL top tied each slice's ``scan_in``
+       low. The top's IR analysis gave every slice these figures (3.50 mW and 1.18 mW of logic).
+     - serious, closed in release 2.1
+     - The slice's sign-off takes its activity from ``u_slice1``, the RTL top wires each slice's scan inputs to
+       the top's scan inputs that start its chains, and the top counts every slice at ``u_slice1``'s figures.
+     - sign-off's power and IR checks at both levels in both workloads (run ``release-2.1``, SIGNOFF PASS): the
+       slice's logic at 3.85 mW functional and 1.76 mW in shift, IR 0.25% and 0.24% (shift 0.03%); the top's IR
+       0.83% and 0.93% (shift 0.18% and 0.16%) with each slice at 23.85 mW and 3.76 mW. In the slice's shift
+       activity every ``scan_in`` toggles at about half the shift clock's rate

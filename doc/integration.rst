@@ -1,8 +1,8 @@
 boathook-qpc integration notes
 ==============================
 
-``qpc_top`` is the hard block of boathook-qpc, the queue-pair context engine of one NIC port. It measures 338.15 by
-175.23 um in ASAP7 and contains four placed copies of the hardened partition ``qpc_slice`` in a 2 by 2 array around
+``qpc_top`` is the hard block of boathook-qpc, the queue-pair context engine of one NIC port. It measures 339.01 by
+175.50 um in ASAP7 and contains four placed copies of the hardened partition ``qpc_slice`` in a 2 by 2 array around
 an 80 um spine: ``u_slice0`` in the north-west, ``u_slice1`` in the north-east, ``u_slice2`` in the south-east and
 ``u_slice3`` in the south-west, the east pair mirrored. Its function is given in the specification and every port
 and ring register in the interface description.
@@ -142,8 +142,8 @@ read-back compares the free view with the flat reading in each of the three mode
 per-mode views.
 
 A view gives each port's arcs against the clock of the registers that it reaches, including the insertion delay of
-that clock. Inside the slice, five scan inputs (``scan_in[7:3]``) and five scan outputs (``scan_out[6:2]``) reach
-registers on ``ring_clk`` although their budgets count from ``clk``. Such a crossing is bounded inside the block by
+that clock. Inside the slice, six scan outputs (``scan_out[7:2]``) are driven from registers on ``ring_clk``
+although their budgets count from ``clk``. Such a crossing is bounded inside the block by
 a maximum delay that ignores clock latency, which no arc can hold, so the slice's ``func`` views give these ports
 arcs that count ``ring_clk``'s insertion. The top drives them from its own registers, and flat timing of the
 hierarchy covers those paths. The top has no port whose worst path crosses clocks.
@@ -406,7 +406,7 @@ Scan
    * - ``scan_in[8N+15:8N+8]`` to ``scan_out[8N+15:8N+8]``
      - N + 1, ``u_sliceN``
      - a top flop and a ``DLLx1`` lockup latch on the group 0 clock, one chain of the slice, a top flop
-     - 566 to 567 flops
+     - 533 to 534 flops
 
 The block has 40 chains, 8 in each of its five shift groups, balanced within 5% in each group. A full load takes
 604 shift cycles. Every chain begins and ends at a top flop on the group 0 clock, which is ``scan_clk`` without
@@ -426,7 +426,7 @@ every flop then takes its scan input.
 only with every clock stopped low. Each clock mux passes its clock only while the select and the clock agree, so
 ``scan_en`` must also stay still while any group's delayed clock is high. The shift and capture views give this as
 the arcs of ``scan_en``, in ps at the smallest input slews of each table, the larger of the rise and fall
-constraints (run ``release-2.0``).
+constraints (run ``release-2.1``).
 
 .. list-table::
    :header-rows: 1
@@ -438,29 +438,29 @@ constraints (run ``release-2.0``).
      - set before a ``clk`` rise (capture)
      - held after a ``clk`` rise (capture)
    * - SS
-     - 473
-     - 4,754
-     - 5,051
-     - 735
-     - 420
+     - 344
+     - 4,620
+     - 5,147
+     - 992
+     - 379
    * - TT
-     - 319
-     - 3,187
-     - 3,227
-     - 501
-     - 294
+     - 229
+     - 3,100
+     - 3,296
+     - 667
+     - 269
    * - FF
-     - 238
-     - 2,332
-     - 2,247
-     - 373
-     - 225
+     - 169
+     - 2,274
+     - 2,300
+     - 487
+     - 209
 
 The hold after a fall is set by the last shift group's core clock mux, whose ``scan_clk`` lags the pin by four delay
-lines. The other figures are set by scan enable pins of top flops, and the capture
-setup by ``u_slice0``. Release 1.3's slice views held no hold arc of ``scan_en``. The free view adds one, so the hold
-after a ``scan_clk`` rise is now set by ``u_slice3``, whose registers take that rise four delay lines late (about
-4.75 ns at SS). It stays within the hold after the following fall. With a running clock there is no instant at SS at
+lines. The hold after a ``scan_clk`` rise is set by
+``u_slice3``, whose registers take that rise four delay lines late (about 4.62 ns at SS), and the capture setup by
+``u_slice1``. The free slice view gives the slices' ``scan_en`` arcs. The hold after a rise stays within the hold
+after the following fall. With a running clock there is no instant at SS at
 which ``scan_en`` may change, so the tester stops the clock of the mode low, waits out the hold, changes ``scan_en``
 and waits the setup before the next edge.
 
@@ -496,20 +496,20 @@ the receiving instance's longest ``scan_in`` hold, plus the chip's wire delay, a
      - ``scan_clk`` to ``scan_out``
      - hold margin of a hop between instances
    * - SS
-     - 611 to 635, 4,754 to 5,923
-     - -346 to -275, 440 to 493
-     - 738 to 878
-     - 245
+     - 547 to 571, 4,712 to 5,854
+     - -282 to -203, 372 to 431
+     - 684 to 817
+     - 252
    * - TT
-     - 424 to 435, 3,199 to 3,834
-     - -244 to -205, 316 to 343
-     - 511 to 602
-     - 168
+     - 386 to 396, 3,172 to 3,794
+     - -207 to -163, 276 to 307
+     - 479 to 567
+     - 172
    * - FF
-     - 317 to 323, 2,347 to 2,705
-     - -187 to -162, 247 to 260
-     - 382 to 446
-     - 122
+     - 294 to 298, 2,328 to 2,680
+     - -163 to -134, 220 to 237
+     - 362 to 426
+     - 125
 
 A negative setup lets the data change after the ``scan_clk`` edge at the pin, because the group 0 registers take
 ``scan_clk`` later by their insertion delay.
@@ -544,8 +544,8 @@ Below the mesh, M7 straps land on the slices' M6 supply pins (0.288 um straps ev
 top's own grid, with denser M5 to M7 straps over the top's register files.
 
 The IR analysis assumes bumps at a 50 um pitch over the block, the two rails alternating in both directions like a
-checkerboard. The array has 7 columns and 4 rows, 14 bumps a rail, with its first bump (``VDD``) 19.07 um from the
-west edge and 12.61 um from the south edge, centred on the die. Each bump is taken to feed the M9 straps of its rail that lie under its
+checkerboard. The array has 7 columns and 4 rows, 14 bumps a rail, with its first bump (``VDD``) 19.51 um from the
+west edge and 12.75 um from the south edge, centred on the die. Each bump is taken to feed the M9 straps of its rail that lie under its
 16 um pad. The drop at the middle of each slice follows the distance to the nearest bump of its rail (run record
 Top IR drop), so the analysis must be repeated if the chip's bumps fall differently over an instance.
 
@@ -559,9 +559,9 @@ shift run. The register files are counted with at least the specification's 2.0 
 Figures
 -------
 
-The figures below come from run ``release-2.0`` (``runs/runs.csv``): ``make signoff`` of commit 14060f3, release
-2.0, in a clean checkout, with the project's own checks, and ``make handoff`` after it in the same checkout, which
-passed. Release 1.3's figures are in ``runs/release_2_0.rst`` beside them.
+The figures below come from run ``release-2.1`` (``runs/runs.csv``): ``make signoff`` of commit 99cb44d, release
+2.1, in a clean checkout, with the project's own checks, and ``make handoff`` after it in the same checkout, which
+passed. Release 2.0's figures are in ``runs/release_2_1.rst`` beside them.
 
 .. list-table::
    :header-rows: 1
@@ -570,47 +570,47 @@ passed. Release 1.3's figures are in ``runs/release_2_0.rst`` beside them.
      - ``qpc_slice``
      - ``qpc_top``
    * - setup slack at SS, worst mode
-     - +109.4 ps
-     - +54.3 ps
+     - +122.8 ps
+     - +101.0 ps
    * - hold slack at FF, worst mode
-     - +7.9 ps
-     - +4.2 ps
+     - +7.0 ps
+     - +5.8 ps
    * - flat hierarchy, register to register
      -
-     - setup +79.4 ps at SS, hold +4.2 ps at FF
+     - setup +78.9 ps at SS, hold +5.8 ps at FF
    * - ``clk`` insertion delay at the registers, mean of each shift group
      -
-     - 417.2 to 444.2 ps SS, 223.6 to 244.4 ps FF
+     - 402.1 to 448.6 ps SS, 212.8 to 246.4 ps FF
    * - ``ring_clk`` insertion delay at the registers, mean of each shift group
      -
-     - 464.4 to 471.7 ps SS, 243.0 to 253.2 ps FF
+     - 461.9 to 469.3 ps SS, 241.8 to 257.1 ps FF
    * - port skew, port registers against the mean arrival
-     - 15.1 ps
-     - 10.7 ps
+     - 26.5 ps
+     - 9.3 ps
    * - functional skew over the hierarchy at SS
      -
-     - 27.0 ps on ``clk``, 7.3 ps on ``ring_clk``
+     - 46.5 ps on ``clk``, 7.4 ps on ``ring_clk``
    * - shift stagger, closest pair of groups
      -
-     - 940.1 ps at SS, 454.1 ps at FF
+     - 933.8 ps at SS, 456.3 ps at FF
    * - largest shift offset from group 0
      -
-     - 3,961 ps at SS, 1,960 ps at FF
+     - 3,935 ps at SS, 1,936 ps at FF
    * - power at TT, functional and shift (estimate)
-     - 70.5 mW and 9.8 mW
-     - 128.6 mW and 18.6 mW, slices at 23.5 and 3.2 mW
+     - 70.9 mW and 10.4 mW (``u_slice1``)
+     - 130.1 mW and 20.8 mW, slices at 23.85 and 3.76 mW
    * - static IR drop, functional, ``VDD`` and ``VSS`` (estimate)
-     - 0.31% and 0.28%
-     - 0.87% and 0.89%
+     - 0.25% and 0.24%
+     - 0.83% and 0.93%
    * - static IR drop, shift, ``VDD`` and ``VSS`` (estimate)
-     - 0.04% and 0.03%
-     - 0.20% and 0.17%
+     - 0.03% and 0.03%
+     - 0.18% and 0.16%
    * - hand-off read-back, view less flat, every port, mode and corner, setup and hold
-     - -1.9 to +1.0 ps (the free view alike)
-     - -2.3 to +2.4 ps
+     - -1.8 to +1.0 ps
+     - -3.3 to +2.9 ps
    * - spare groups, farthest spare kind from a logic cell
      - 24 groups, 19.8 um
-     - 42 groups, 16.7 um
+     - 42 groups, 17.4 um
 
 The slack figures include paths through the register files, and the power and IR figures their power, so these
 rest on the typical-only register-file models and are estimates. The worst setup and hold paths of both levels do
@@ -619,7 +619,9 @@ not pass a register file.
 The slice's own power and IR figures count each register file at its Liberty power plus the specification's
 figure, about three times the specification's figure, so they are pessimistic. At the top each slice counts at the
 power that the specification implies (its logic from its own analysis plus ten register files at 2.0 mW, 0.2 mW in
-shift), and the top's own register files at their Liberty power plus the specification's figure.
+shift), and the top's own register files at their Liberty power plus the specification's figure. The slice's own
+analysis is of ``u_slice1``, which carries the workload's back-to-back queue pair, with the bench's shift data on
+its chains, so its figures are those of the busiest slice.
 
 Open items
 ----------

@@ -195,7 +195,9 @@ flop at the port and every output is driven by a flop.
      - in
      - ``ring_clk``
      - east
-     - synchronized ring reset, active low, registered at the port
+     - synchronized ring reset, active low, registered at the port. With the first ``ring_clk`` edge that samples
+       it high counted as edge 0, an operation sampled at edge 0 or earlier is ignored, and a capture may be
+       sampled from edge 14 on
    * - ``ring_in``
      - 1
      - in
@@ -207,7 +209,8 @@ flop at the port and every output is driven by a flop.
      - in
      - ``ring_clk``
      - east
-     - ring operation, one stage after the top's port register
+     - ring operation, one stage after the top's port register. An operation sampled at edge j acts at edge
+       j + 1, with the ``ring_in`` bit present at that edge
    * - ``ring_out``
      - 1
      - out
@@ -457,12 +460,13 @@ The slice segment has 161 bits. Its ring position is the segment bit plus the ba
 
 Counters wrap at 2^32. A counter counts only while its node's ``count_enable`` is 1, as seen in ``clk`` through its
 synchronizer. A captured counter value comes from the node's shadow, which is refreshed continuously. It is a value
-that the counter held shortly before the capture, and the counters of different nodes are not sampled at one
-instant. After the counters have stopped changing for 20 ``ring_clk`` cycles, a capture returns their exact values.
+that the counter held at most 12 ``ring_clk`` cycles before the edge at which the capture acts, and the counters
+of different nodes are not sampled at one instant. After the counters have stopped changing for 20 ``ring_clk`` cycles, a capture returns their exact values.
 During a core reset, and until the first refresh after it, the captured counter values are undefined. The
 counters restart from 0 on the fifth ``clk`` edge after ``rst_n`` rises (or the sixth, as for ``evt_ready``), so
 the count of cycles with ``evt_ready`` low after a reset includes the reset sweep, and the bus word count includes
-the words that pass from that edge on.
+the words that pass from that edge on. When ``evt_ready`` rises at edge 141, the counter of cycles with ``evt_ready``
+low counts at edges 5 to 141 and reads 137.
 
 Where requests meet
 -------------------

@@ -28,26 +28,27 @@ Levels and instances
    * - Partition
      - ``qpc_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 12,075
-     - 17,195
+     - 12,074
+     - 16,736
      - 4,255
      - 10 ``fakeregfile_128x64`` (8 context, 2 replay log)
    * - Top
      - ``qpc_top``
      - one
-     - 10,488
-     - 24,875
+     - 10,523
+     - 25,834
      - 4,893
      - 4 ``fakeregfile_64x64`` (2 event buffer, 2 result buffer)
 
 The slice is hardened once and placed four times. Its one parameter is ``WINDOW_DEPTH``, the number of window
-entries, which is 6 and may be set from 6 to 12. Synthesized cells are counted without buffers and ties, and placed
-cells without fill, decap and tap cells, on the routed layouts of the release run. Placement adds the scan swap, the
-clock trees, hold buffers (about 2,500 in a slice and 3,500 in the top) and repair buffers, so a slice grows by
-about 5,100 cells and the top by about 14,400.
+entries, which is 6 and may be set from 6 to 12. Synthesized cells are counted without buffers, delay cells and
+ties, and placed cells without fill, decap and tap cells, on the routed layouts of the release run, spare cells
+included. Flops are counted without the spare flops. Placement adds the scan swap, the clock trees, hold buffers (about 1,700 in a
+slice and 3,600 in the top), repair buffers and the spare groups (360 cells in a slice and 630 in the top), so a
+slice grows by about 4,700 cells and the top by about 15,300.
 
-The planned size of the block is therefore about 17,000 placed cells a slice and 25,000 in the top, 94,000 in all
-(4 x 17,195 + 24,875 = 93,655), with 44 macros. The requirement's estimate was 22,000 a slice and 14,000 in the top,
+The planned size of the block is therefore about 17,000 placed cells a slice and 26,000 in the top, 93,000 in all
+(4 x 16,736 + 25,834 = 92,778), with 44 macros. The requirement's estimate was 22,000 a slice and 14,000 in the top,
 102,000 in all. The slices came out smaller, because both the flop count and the cells per flop are below the
 estimate, and the top larger, because placement nearly triples its synthesized netlist.
 
@@ -135,7 +136,9 @@ meaningful only with their valid bit.
 
 Counting from the first ``clk`` edge after ``rst_n`` rises as edge 1, the synchronizer output rises after edge 2 and
 every register of the domain acts on its inputs again from edge 5. One edge more is possible when the release misses
-the synchronizer's first flop.
+the synchronizer's first flop. In capture mode ``test_mode`` bypasses the synchronizer, so every edge counted here
+and in `Reset of one domain alone`_ comes two edges earlier: the counters restart at edge 3 and ``evt_ready`` rises
+at edge 139.
 
 ``evt_ready`` and ``res_valid`` are ANDed with the output of the ``rst_n`` synchronizer. Counting from the first
 ``clk`` edge after ``rst_n`` falls as edge 1, both ports fall after edge 2 (after edge 3 when the assertion misses
@@ -166,8 +169,8 @@ A reset of one domain leaves the other domain running.
        ``evt_ready`` stays low until every slice's credit counter has reached 6 once since reset. The sweep
        writes at edges 5 to 132, the 6 ``evt_credit`` pulses leave at edges 133 to 138 and ``evt_ready`` rises
        at edge 141. The counters restart from 0 at edge 5, so the count of cycles with ``evt_ready`` low
-       includes the sweep. The enables and the ring segments keep their values, and the shadows follow the
-       counters at the next refresh.
+       includes the sweep: it counts at edges 5 to 141 and reads 137. The enables and the ring segments keep
+       their values, and the shadows follow the counters at the next refresh.
    * - ``ring_rst_n`` alone
      - The enables (``evt_enable`` and each node's ``count_enable``) return to 1, every shift segment and every
        shadow returns to 0 and the ring operation registers return to idle. The counters keep their values and keep
@@ -521,9 +524,10 @@ Issue (I0) is the only stage that stalls. A new event waits while any of the fol
 * a version check fails in this cycle,
 * the reset sweep runs.
 
-The events in flight are those issued and not yet committed, so an entry that waits for replay counts as one. Only
-the last two conditions hold back a replay. A non-resident event passes through the pipeline without a bank read or
-write and is never matched, bumped or squashed.
+The events in flight are those issued and not yet committed, so an entry that waits for replay counts as one. Both
+counts are taken at the start of the cycle, so the event in C5 and a result that leaves the output queue in that
+cycle still count. Only the last two conditions hold back a replay. A non-resident event passes through the pipeline
+without a bank read or write and is never matched, bumped or squashed.
 
 Forwarding loop
 ~~~~~~~~~~~~~~~
@@ -821,7 +825,9 @@ while the ring side copies it. Capture therefore never waits, a captured value i
 either domain can be reset alone. During a core reset, and until the first refresh after it, the captured counter
 values are undefined, because the snapshot is cleared while the ring side may be copying it. The one copy that such
 a reset meets can be inconsistent, and the next refresh corrects it. The enables cross into ``clk`` through
-``qpc_sync_2ff``, one bit each, and are treated as quasi-static.
+``qpc_sync_2ff``, one bit each, and are treated as quasi-static. These synchronizers take no core reset, because
+the enables keep their values over it, so from the first ``clk`` edge after a core reset each shows the value that
+its enable register holds.
 
 .. list-table::
    :header-rows: 1
@@ -874,16 +880,16 @@ an operation sampled at edge k acts at k + 2, so the first capture could be samp
 capture is sampled at edge 17 or later leaves two cycles of margin, and an earlier capture returns undefined
 counter fields.
 
-In normal operation one refresh takes at most about ten ``ring_clk`` cycles, so a captured counter value is at most
-about 12 cycles old. After the counters have stopped changing for 20 ``ring_clk`` cycles, a capture returns their
-exact values.
+After the counters have stopped changing for 20 ``ring_clk`` cycles, a capture returns their exact values. The
+edge-17 rule, these 20 cycles and the age of a captured value (interface description, Ring registers) hold with
+``clk`` at 850 MHz and ``ring_clk`` at 200 MHz or slower.
 
 Scan and test
 -------------
 
 The block has five shift groups: the top (group 0) and the slices (``u_sliceN`` is group N + 1). Each group has 8
 chains, balanced within 5%, for 40 chains in all. The top uses ``scan_in[7:0]`` and ``scan_out[7:0]``, and
-``u_sliceN`` uses bits 8N + 15 to 8N + 8. A slice of 4,513 flops has chains of about 565 flops.
+``u_sliceN`` uses bits 8N + 15 to 8N + 8. A slice of 4,255 flops has chains of 531 to 532 flops.
 
 In shift mode group N receives ``scan_clk`` N steps late. Each slice group has its own ``qpc_delay_line`` of 12
 ``HB4xp67`` cells (one step), placed beside that slice's clock muxes. The four lines are cascaded: group 0 takes
@@ -917,8 +923,8 @@ Floorplan
 Slice
 ~~~~~
 
-The slice core is sized from the synthesized netlist with its flops counted as scan flops, for 53% utilization at
-an aspect of 1.6:1, and the core rows are snapped to the site grid. The slice routes on M1 to M6 and has all pins on
+The slice core is sized from the synthesized netlist with its flops counted as scan flops and its spare cells
+added, for 53% utilization at an aspect of 1.6:1, and the core rows are snapped to the site grid. The slice routes on M1 to M6 and has all pins on
 its east edge, which faces the spine.
 
 .. list-table::
@@ -927,15 +933,15 @@ its east edge, which faces the spine.
    * - Content
      - Count
      - Area (um2)
-   * - cells with scan flops (depth 6)
-     - 12,312
-     - 2,344
+   * - synthesized cells with scan flops (depth 6) and 360 spare cells
+     - 12,660
+     - 2,382
    * - ``fakeregfile_128x64`` (8.36 by 33.6 um)
      - 10
      - 2,809
    * - total
      -
-     - 5,153
+     - 5,191
 
 .. list-table::
    :header-rows: 1
@@ -943,28 +949,28 @@ its east edge, which faces the spine.
    * - Slice as built
      - Value
    * - core
-     - 124.7 by 78.0 um
+     - 125.17 by 78.30 um
    * - die (1.08 um margin)
-     - 126.9 by 80.2 um, 1.58:1
-   * - utilization at floorplan
-     - 52.9%
+     - 127.33 by 80.46 um, 1.58:1
+   * - utilization at floorplan, spare cells included
+     - 53.0%
    * - middle band between the macro rows
-     - 10.8 um
+     - 9.6 um
 
 The macros stand in two rows of five columns along the north and south edges. Each
 column holds one pair, the low half along the south edge and the high half along the north edge. The four context
 banks are the western columns (bank 0 furthest west) and the replay log is the column nearest the port. Every macro
 has its pins toward the east, turned MY, and a channel of about 10 um beside each column holds the interface flops
-of both its macros. The two rows take 67.2 um of the 78.0 um core height. The window, F2 and bank mux fill the
+of both its macros. The two rows take 67.2 um of the 78.3 um core height. The window, F2 and bank mux fill the
 middle band and the region east of the rows, and the input FIFO, output queue and ring node sit by the port.
 
 Top
 ~~~
 
-The top die is 338.1 by 175.2 um. It is derived from the slice abstract: two slices and the spine side by side, and
+The top die is 339.01 by 175.50 um. It is derived from the slice abstract: two slices and the spine side by side, and
 two slices and a channel one above the other, snapped to the macro grid. The slices form a 2 by 2 array around a
 vertical spine 80 um wide. The west slices are placed R0 and the east slices MY, so all four ports face the spine. A
-horizontal channel 10.53 um wide runs between the north and south slices on each side and carries the event ports to
+horizontal channel 10.26 um wide runs between the north and south slices on each side and carries the event ports to
 the west and the result ports to the east. The spine holds the bus stages, the event buffer by the west channel,
 dispatch, the landing FIFOs, the merge, the result buffer by the east channel, and the clock muxes and delay lines
 beside each slice's clock pins. The top routes signals on M1 to M7. M8 and M9 carry only power.
@@ -987,13 +993,16 @@ has three bumps of each rail over it. A bump feeds the M9 straps of its rail und
 The static IR limit is 3% per rail at 1.25 times each mode's peak power. Static drop is proportional to current, so
 the limit is 3% / 1.25 = 2.4% at peak power. The drops of the two levels add, so the budget is split: 0.8% for the
 slice and 1.6% for the top. IR is analysed at peak power for the functional workload (one event per cycle, a quarter
-of them back to back on one queue pair, bus toggling at 50%) and for the shift simulation.
+of them back to back on one queue pair, bus toggling at 50%) and for the shift simulation. The slice is analysed as
+``u_slice1`` in these runs, because dispatch steers the workload's back-to-back queue pair (qpn 5) to it, which
+gives it about 0.43 events per cycle against about 0.19 at each other slice. In the shift run each slice's chains
+carry the random data of the top's scan inputs, which the RTL top wires to the slice's ``scan_in``.
 
 The register files' models have typical views only, so every power and IR figure is an estimate. The sign-off
 power check adds the macro power below to each register file's own Liberty power (4.7 mW in the functional window,
 0.67 mW in shift), so the slice's own analysis counts a ``fakeregfile_128x64`` at 6.7 mW. At the top a slice counts
-at the power that this table implies: its logic power from its own analysis (3.50 mW functional, 1.18 mW shift)
-plus ten register files, 23.5 mW and 3.2 mW. The top's own register files count at Liberty plus the table's
+at the power that this table implies: its logic power from its own analysis (3.85 mW functional, 1.76 mW shift)
+plus ten register files, 23.85 mW and 3.76 mW. The top's own register files count at Liberty plus the table's
 figure.
 
 .. list-table::
