@@ -98,16 +98,17 @@ The views hold the following arcs at every corner.
      - 4
 
 Each view also holds the clock tree paths, minimum period and pulse width of its clock pins.
-``handoff/view_figures.py`` lists the arcs of chosen pins. The top's shift view at SS, from run ``release-1.3``::
+``handoff/view_figures.py`` lists the arcs of chosen pins. The top's shift view at SS, from run ``release-2.1``,
+which the integration notes' scan tables quote::
 
-    scan_clk max_clock_tree_path -: 1 arcs, 4754.1 to 5922.7 ps
-    scan_clk min_clock_tree_path -: 1 arcs, 611.2 to 634.8 ps
-    scan_en hold_falling scan_clk: 1 arcs, 5624.4 to 5630.0 ps
-    scan_en hold_rising scan_clk: 1 arcs, 597.3 to 619.6 ps
-    scan_en setup_rising scan_clk: 1 arcs, 432.3 to 448.2 ps
-    scan_in hold_rising scan_clk: 40 arcs, 439.8 to 493.0 ps
-    scan_in setup_rising scan_clk: 40 arcs, -345.6 to -274.8 ps
-    scan_out rising_edge scan_clk: 80 arcs, 738.3 to 877.7 ps
+    scan_clk max_clock_tree_path -: 1 arcs, 4712.0 to 5854.2 ps
+    scan_clk min_clock_tree_path -: 1 arcs, 547.2 to 571.3 ps
+    scan_en hold_falling scan_clk: 1 arcs, 5137.5 to 5147.0 ps
+    scan_en hold_rising scan_clk: 1 arcs, 4600.8 to 4619.9 ps
+    scan_en setup_rising scan_clk: 1 arcs, 329.4 to 344.0 ps
+    scan_in hold_rising scan_clk: 40 arcs, 371.6 to 431.3 ps
+    scan_in setup_rising scan_clk: 40 arcs, -282.1 to -203.1 ps
+    scan_out rising_edge scan_clk: 80 arcs, 683.7 to 817.3 ps
 
 Constraints
 -----------
@@ -144,8 +145,8 @@ but no hold arc. A port whose worst flat path crosses between ``clk`` and ``ring
 that ignores the capture clock's latency, which no arc can hold, so it is compared on its worst path within one
 clock and listed with its crossing slack.
 
-Figures of run ``release-2.0``, view less flat in ps (release 1.3's: slice -2.3 to +1.2, top -3.7 to +3.3, worst
-optimism 3.3):
+Figures of run ``release-2.1``, view less flat in ps (release 2.0's: slice -1.9 to +1.0, top -2.3 to +2.4, worst
+optimism 2.4):
 
 .. list-table::
    :header-rows: 1
@@ -157,43 +158,43 @@ optimism 3.3):
      - hold, outputs
      - worst optimism
    * - ``qpc_slice``, every mode, SS to FF
-     - -0.0 to +1.0
-     - -1.9 to -0.2
-     - -1.2 to -0.0
+     - +0.0 to +0.9
+     - -1.8 to -0.2
+     - -1.4 to -0.0
      - -0.1 to +1.0
      - 1.0
    * - ``qpc_slice`` free view, read in every mode, SS to FF
-     - -0.0 to +1.0
-     - -1.9 to -0.2
-     - -1.2 to -0.0
+     - +0.0 to +0.9
+     - -1.8 to -0.2
+     - -1.4 to -0.0
      - -0.1 to +1.0
      - 1.0
    * - ``qpc_top``, func, SS to FF
-     - -0.4 to +2.4
-     - -2.3 to +0.3
-     - -2.0 to +0.5
-     - -0.7 to +1.6
-     - 2.4
+     - -0.5 to +2.9
+     - -3.3 to -0.1
+     - -3.1 to +0.4
+     - -0.5 to +2.7
+     - 2.9
    * - ``qpc_top``, shift, SS to FF
-     - -0.1 to +1.0
-     - -0.5 to +0.2
-     - -0.5 to +0.5
-     - -0.8 to +1.2
-     - 1.2
+     - -0.0 to +0.8
+     - -0.9 to +0.6
+     - -0.6 to +0.2
+     - -0.6 to +0.4
+     - 0.8
    * - ``qpc_top``, capture, SS to FF
-     - -0.4 to +0.7
-     - -0.4 to +0.2
-     - -0.1 to +0.5
-     - -0.7 to +0.4
-     - 0.7
+     - -0.6 to +0.6
+     - -0.8 to -0.1
+     - -0.3 to +0.4
+     - -0.5 to +0.3
+     - 0.6
 
-Every flat worst slack equals sign-off's (for example 55.0 ps setup and 27.9 ps hold at the top's ``func`` SS,
-109.4 and 24.1 ps at the slice's), and no port of sign-off is 1 ps or more away. The slice's inputs are compared
+Every flat worst slack equals sign-off's (for example 101.0 ps setup and 23.8 ps hold at the top's ``func`` SS,
+123.2 and 25.6 ps at the slice's), and no port of sign-off is 1 ps or more away. The slice's inputs are compared
 exactly where sign-off's worst path at the endpoint starts at the port (15 of 123 inputs at setup, 122 of 123 at
 hold), and elsewhere sign-off's endpoint slack must not lie above the flat one. The crossing ports are the slice's
-``scan_out[6:2]`` in ``func`` mode, the worst at SS ``scan_out[6]`` from ``ring_clk`` to ``clk`` with 298.0 ps.
-Release 1.3's ``scan_in[7:3]`` no longer cross, since every slice chain starts at a ``clk`` flop. The top has none.
-The top's reset readings lie within -0.4 to +2.2 ps, ``ring_rst_n`` the most optimistic.
+``scan_out[7:2]`` in ``func`` mode, the chains that end on ring flops, the worst at SS ``scan_out[7]`` from
+``ring_clk`` to ``clk`` with 283.3 ps. No scan input crosses, since every slice chain starts at a ``clk`` flop. The
+top has none. The top's reset readings lie within -0.6 to +2.7 ps, ``ring_rst_n`` the most optimistic.
 
 The read-back fails on the slice's capture view at FF with one arc moved by 20 ps::
 
@@ -207,10 +208,10 @@ DEF with its rectangles. The top's abstract obstructs the gaps of M9 between its
 its supply pins, open for the bumps.
 
 The flow's merge writes each shape once (release 1.3's top held 20,578 repeated shapes, dropped then only in the
-hand-off's copy): in run ``release-2.0`` it dropped 20,295 shapes from the top's GDS in 190 of its 241 cells and 438
-from the slice's in 47 of 190, the kit's own repeats among them, and compared every cell's merged geometry per
+hand-off's copy): in run ``release-2.1`` it dropped 21,464 shapes from the top's GDS in 198 of its 249 cells and 478
+from the slice's in 53 of 201, the kit's own repeats among them, and compared every cell's merged geometry per
 layer, texts and placements with the router's stream. Sign-off judges that file, and the hand-off ships it with
-the same digest. Each GDS then matches its DEF: 43,549 instances and 16 layers in the slice, 81,357 instances and
+the same digest. Each GDS then matches its DEF: 42,876 instances and 16 layers in the slice, 81,257 instances and
 31 layers in the top.
 
 Not read back
@@ -230,29 +231,32 @@ Not read back
 Release run
 -----------
 
-In run ``release-2.0`` ``make signoff`` of commit 14060f3 ran in a clean checkout with an empty ``build/`` and ended
-with exit status 0 after 72 min 46 s, both levels built from the RTL. ``make -j3 handoff`` followed in the same
-checkout and passed after 9 min 5 s, with the figures above. The slice's three free views, which the top's layout
-and sign-off read, are shipped with the digests that the top's sign-off judged, and the top's GDS, written with each
-shape once by the flow (20,295 repeated shapes dropped in 190 of 241 cells), is the file that sign-off judged. Its
-closing lines::
+In run ``release-2.1`` ``make signoff`` of commit 99cb44d ran in a clean checkout with an empty ``build/`` and ended
+with exit status 0 after 71 min 37 s, both levels built from the RTL. ``make -j3 handoff`` followed in the same
+checkout and passed after 10 min 6 s, with the figures above. The slice's three free views, which the top's
+layout and sign-off read, are shipped with the digests that the top's sign-off judged, and the top's GDS is the file
+that sign-off judged. Its closing lines::
 
-    PASS build/handoff/qpc_slice/qpc_slice_free_slow.lib: sha256 bb048557f702a280, the build/qpc_slice/views/qpc_slice_free_slow.lib that build/signoff/qpc_top/report.json judged
-    PASS build/handoff/qpc_top/qpc_top.gds: sha256 10ad38e115173a30, the build/qpc_top/final/qpc_top.gds that build/signoff/qpc_top/report.json judged
+    PASS build/handoff/qpc_slice/qpc_slice_free_slow.lib: sha256 3f6f39bb0fb37b0b, the build/qpc_slice/views/qpc_slice_free_slow.lib that build/signoff/qpc_top/report.json judged
+    PASS build/handoff/qpc_top/qpc_top.gds: sha256 b98e2709bae3ae16, the build/qpc_top/final/qpc_top.gds that build/signoff/qpc_top/report.json judged
     PASS qpc_top lef: 0 failed
-    PASS manifest build/handoff/MANIFEST.tsv: 81 files of 2 levels, 535.0 MB
+    PASS manifest build/handoff/MANIFEST.tsv: 81 files of 2 levels, 533.1 MB
 
 The flat read-back of the top in shift mode times ``scan_en`` into each slice with the free view. At SS the hold
-after a ``scan_clk`` rise reads -1,199.2 ps flat at ``u_slice0`` and -4,765.5 ps at ``u_slice3``, which leaves
-+0.5 ps within the top view's arc, so ``u_slice3`` sets the arc (4,754 ps at SS in the integration notes).
-
-The first read-back of this revision, on the development build of a392cc6, failed: the top's functional views at
-SS and TT were optimistic for the hold of ``evt_data[121]`` by 5.8 and 5.6 ps. That port drove 13.6 fF of wire to a
-rebuffer 55 um from its pin, which flat timing reads through the wire's resistance and the view lumps at the pin.
-With a buffer at each top pin whose buffer stood more than 15 um away, the worst optimism is 2.4 ps.
+after a ``scan_clk`` rise reads -1,192.6 ps flat at ``u_slice0`` and -4,631.8 ps at ``u_slice3``, which leaves
++0.6 ps within the top view's arc, so ``u_slice3`` sets the arc (4,620 ps at SS in the integration notes). In
+capture mode at SS ``u_slice1`` sets the setup arc, -0.2 ps within it, inside the 5 ps by which a view may be
+optimistic.
 
 Earlier release runs
 --------------------
+
+Release 2.0's hand-off: in run ``release-2.0`` ``make signoff`` of commit 14060f3 ran in a clean checkout and ended
+with exit status 0 after 72 min 46 s, and ``make -j3 handoff`` passed after 9 min 5 s, with view less flat -1.9 to
++1.0 ps at the slice and -2.3 to +2.4 ps at the top (81 files, 535.0 MB). The first read-back of that revision, on the development build of a392cc6, failed: the top's functional views at
+SS and TT were optimistic for the hold of ``evt_data[121]`` by 5.8 and 5.6 ps. That port drove 13.6 fF of wire to a
+rebuffer 55 um from its pin, which flat timing reads through the wire's resistance and the view lumps at the pin.
+With a buffer at each top pin whose buffer stood more than 15 um away, the worst optimism is 2.4 ps.
 
 Release 1.3's hand-off:
 

@@ -244,3 +244,39 @@ run ``release-2.0`` every check passed:
        release 1.3's ``OA22``, 27 of 120 cases over 10% (``runs/clock_mux_glitch.rst``)
 
 ``make check-fail-cases`` holds 20 cases, and in run ``release-2.0`` each failed on its bad input.
+
+Release 2.1 checks
+------------------
+
+Release 2.1 builds both levels from the RTL again. The four-state check's bad input is now the new ring node, whose
+enable synchronizers take no core reset, with the ring reset of the enable registers removed; it fails with
+``ring_out`` and ``evt_ready`` unknown. In run ``release-2.1`` every check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, register to register, worst mode
+     - setup +78.9 ps at SS, hold +5.8 ps at FF
+   * - clocks
+     - stagger 933.8 ps at SS and 456.3 ps at FF, largest offset 3,935 ps; skew 46.5 ps on ``clk`` and 7.4 ps on
+       ``ring_clk`` at SS
+   * - scan shift
+     - 40 chains of 533 to 604 flops and the slice's 8 of 531 to 532 shifted through
+   * - four-state, window depth
+     - no unknown control output in 358 cycles; depth 6 equal to depth 8 over 1,026,747 ``clk`` cycles
+   * - layout targets
+     - SLVT slice 1.7%, top 6.1%, hierarchy 2.9%; hold buffers slice 4.9% (1,698), top 7.8% (3,600), hierarchy
+       5.6%; slice 127.33 x 80.46 um (1.583), 53.0% with 360 spare cells; channels 10.26 um
+   * - credit
+     - 6 credits at all 13 counts of the resets run and the random seed 3 run
+   * - spare cells
+     - slice 24 groups, every spare kind within 19.8 um of each of 15,580 logic cells; top 42 groups, within
+       17.4 um of 23,556; inputs tied, outputs open; spare flops 5 (slice) and 4 to 5 (top) tree buffers below the
+       core clock and in no chain
+   * - clock mux pulse
+     - 30 mux and corner chains in 4 cases, every node within 0.003 of the supply; the bad input, release 1.3's
+       ``OA22`` on the same chains, puts 31 of 120 cases over 10%
+
+``make check-fail-cases`` holds 20 cases, and in run ``release-2.1`` each failed on its bad input.

@@ -53,3 +53,8 @@ r20-dev,qpc_top,GDS,81.6,0,5.3,,0,59497,"development sign-off of the same layout
 r20-ports,qpc_top,GDS,54.3,0,4.2,,0,59497,"development build of 1310c5b with a buffer at each top pin whose buffer stood over 15 um away (204 added; slice DEF unchanged): sign-off all passed but levels (the slice's GDS streamed again after its sign-off); top views read back within -2.3 to +2.4 ps"
 release-2.0,qpc_slice,GDS,109.4,0,7.9,,0,10245,"make signoff of 14060f3 (release 2.0) from a clean checkout, exit 0 after 72 min 46 s: qpc_slice SIGNOFF PASS (29 passed) in both IR workloads, record passed; 24 spare groups (360 cells), 17014 placed cells, 127.33 x 80.46 um at 53.0%; IR 0.31% VDD, 0.28% VSS, shift 0.04%, 0.03%; mutants 27/30 and 18/20; hold buffers 5.5%"
 release-2.0,qpc_top,GDS,54.3,0,4.2,,0,59497,"make signoff of 14060f3 (release 2.0) from a clean checkout, exit 0: qpc_top SIGNOFF PASS (30 passed) in both IR workloads, levels and record passed, slice free views read; 42 spare groups (630 cells), 25830 placed cells; IR 0.87% VDD, 0.89% VSS, shift 0.20%, 0.17%; mutants 28/30 and 20/20; every own check passed, flat setup +79.4 ps at SS, hold +4.2 ps at FF, clock mux pulse at most 0.003 of the supply; make -j3 handoff passed in 9 min 5 s (read-back -2.3 to +2.4 ps, 81 files), make equiv-top equivalent, make check-fail-cases (20 cases) passed in the same checkout"
+r21-dev,qpc_slice,GDS,122.8,0,7.0,,0,10245,"development build of c08bfda to ad122ef: enable synchronizers without the core reset, the RTL top's slice scan inputs wired, slice power from u_slice1; SIGNOFF FAIL on crossings (a chain ending on ring_op_port[1], listed in 2881bb2) and record; 16736 placed cells; power 70.91 mW (logic 3.85 mW), shift 10.44 mW (logic 1.76 mW); then SIGNOFF PASS with --record"
+r21-dev,qpc_top,GDS,101.0,0,5.8,,0,59497,"development build, slices at 23.85 and 3.76 mW: SIGNOFF FAIL on levels (slice not yet passed) and record; every own check passed; SIGNOFF PASS with --record after the slice; make -j3 handoff passed in 9 min 8 s"
+release-2.1-first,qpc_top,GDS,101.0,0,5.8,,0,59497,"make signoff of b29f53e from a clean checkout, exit 0 after 70 min 8 s, both levels SIGNOFF PASS in both IR workloads, every own check passed; make -j3 handoff passed in 8 min 10 s; make equiv-top stopped before any proof (the reference's box list kept a second name), mended in 99cb44d"
+release-2.1,qpc_slice,GDS,122.8,0,7.0,,0,10245,"make signoff of 99cb44d (release 2.1) from a clean checkout, exit 0 after 71 min 37 s: qpc_slice SIGNOFF PASS (29 passed) in both IR workloads, record passed; power from u_slice1, 70.91 mW (logic 3.85 mW), shift 10.44 mW (logic 1.76 mW, chains shifting the bench's data); 16736 placed cells; IR 0.25% VDD, 0.24% VSS, shift 0.03%, 0.03%; mutants 27/30 and 18/20; hold buffers 4.9%"
+release-2.1,qpc_top,GDS,101.0,0,5.8,,0,59497,"make signoff of 99cb44d (release 2.1) from a clean checkout, exit 0: qpc_top SIGNOFF PASS (30 passed) in both IR workloads, levels and record passed, slices at 23.85 and 3.76 mW; 25834 placed cells; IR 0.83% VDD, 0.93% VSS, shift 0.18%, 0.16%; mutants 28/30 and 20/20; every own check passed, flat setup +78.9 ps at SS, hold +5.8 ps at FF; make -j3 handoff passed in 10 min 6 s (read-back -3.3 to +2.9 ps, 81 files), make equiv-top equivalent, make check-fail-cases (20 cases) passed in 18 min 34 s"
