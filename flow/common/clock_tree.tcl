@@ -46,9 +46,10 @@ proc clock_place_near { inst x y } {
 
 # The tree builder gives macros a tree of their own, which arrives far from the registers' and
 # costs hold buffers on every macro input. Their clock pins are therefore taken off the clock
-# before the tree is built. After it, each macro gets a buffer of its own beside its pins,
-# driven from the net that feeds the leaf buffer nearest to it, so that it sits at the depth
-# of the registers. A leaf net alone can't take them, since each clock pin loads 25 fF.
+# before the tree is built. After it, each macro gets a buffer of its own beside its pins, at the
+# depth of the leaf buffer nearest to it: the buffer is fed beside the net that feeds that leaf
+# (split_macro_branches), so that the macro sits at the depth of the registers. A leaf net alone
+# can't take them, since each clock pin loads 25 fF.
 proc macro_clock_pins { } {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -86,6 +87,7 @@ proc attach_macro_clocks { } {
   set registers [clock_register_pins]
 
   set buffers [dict create]
+  set branches [dict create]
   foreach entry $macro_clock_roots {
     lassign $entry inst_name pin_name root_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -112,9 +114,93 @@ proc attach_macro_clocks { } {
       [$buffer findITerm Y] connect $net
       $net setSigType CLOCK
       dict set buffers $inst_name $net
+      dict lappend branches [$parent getName] $buffer
       puts [format "%s clocked beside %s, at the depth of %s" $inst_name [$leaf getName] [$best getName]]
     }
     $iterm connect [dict get $buffers $inst_name]
+  }
+  split_macro_branches $branches
+}
+
+# slew of a clock pin, the larger of rise and fall, over the corners of the session
+proc clock_pin_slew { iterm } {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet [string map {\\ \\\\ [ \\[ ] \\]} $name]]
+  return [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+}
+
+proc clock_net_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set worst [expr { max($worst, [clock_pin_slew $iterm]) }]
+  }
+  return $worst
+}
+
+# Several macros may take their buffers from one net above a leaf, which the tree builder sized for its
+# own loads alone. The macro buffers of each such net therefore go onto a net of their own, driven by a copy
+# of that net's driver beside it and fed from the same net as that driver: they stay at the registers'
+# depth, and the tree's nets keep the loads that it sized them for. Each copy is sized up, in the order of
+# drive, until its net's slew is within the tree's own target (CTS_ARGS -max_slew) at the slow corner with
+# placement parasitics, which keeps the routed slew under the constraints' clock-path limit.
+proc split_macro_branches { branches } {
+  set drivers {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  if { ![regexp -- {-max_slew\s+([0-9.]+)} $::env(CTS_ARGS) -> target] } {
+    utl::error FLW 949 "macro branch: CTS_ARGS gives the tree no -max_slew"
+  }
+  set copies {}
+  dict for {parent_name macro_buffers} $branches {
+    set parent [$block findNet $parent_name]
+    set output [$parent getFirstOutput]
+    if { $output eq "NULL" || ![clock_is_repeater [$output getInst]] } {
+      puts "macro branch: $parent_name has no repeater driver and keeps its [llength $macro_buffers] macro buffers"
+      continue
+    }
+    set driver [$output getInst]
+    set feed [[$driver findITerm A] getNet]
+    if { $feed eq "NULL" } {
+      puts "macro branch: the driver of $parent_name has no input net, and the net keeps its [llength $macro_buffers] macro buffers"
+      continue
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] "${parent_name}_macro_driver"]
+    lassign [$driver getLocation] driver_x driver_y
+    clock_place_near $copy [expr { $driver_x + [[$driver getMaster] getWidth] }] $driver_y
+    set net [odb::dbNet_create $block "${parent_name}_macro"]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $feed
+    [$copy findITerm Y] connect $net
+    foreach buffer $macro_buffers {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $net
+    }
+    lappend copies [list $copy $net $parent $feed]
+  }
+  if { ![llength $copies] } {
+    return
+  }
+
+  estimate_parasitics -placement
+  foreach entry $copies {
+    lassign $entry copy net parent feed
+    regexp {^(BUF[a-z0-9]+)_ASAP7_75t_([A-Z]+)$} [[$copy getMaster] getName] -> kind flavor
+    set index [lsearch -exact $drivers $kind]
+    set slew [clock_net_slew $net]
+    while { $slew > $target && $index >= 0 && $index < [llength $drivers] - 1 } {
+      incr index
+      $copy swapMaster [$db findMaster "[lindex $drivers $index]_ASAP7_75t_$flavor"]
+      estimate_parasitics -placement
+      set slew [clock_net_slew $net]
+    }
+    set loads [expr { [llength [$net getITerms]] - 1 }]
+    puts [format "macro branch %s: %s driving %d macro buffers, slew %.1f; its tree net %s %.1f, feed %s %.1f" \
+      [$net getName] [[$copy getMaster] getName] $loads $slew [$parent getName] [clock_net_slew $parent] \
+      [$feed getName] [clock_net_slew $feed]]
+    if { $slew > $target } {
+      utl::warn FLW 948 [format "macro branch %s reaches %.1f ps of slew with its largest driver" [$net getName] $slew]
+    }
   }
 }
 
