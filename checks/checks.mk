@@ -24,10 +24,10 @@ EXTRA_TCL ?=
 CHECK_MODES := func shift capture
 CHECK_CORNERS := SS FF
 
-.PHONY: checks check-credit check-credit-case check-flat-timing check-scan-shift check-fourstate check-window-depth check-clocks check-layout-targets check-handoff check-fail-cases
+.PHONY: checks check-credit check-credit-case check-flat-timing check-scan-shift check-fourstate check-window-depth check-clocks check-clock-slew check-layout-targets check-handoff check-fail-cases
 
 # make -k -j 2 checks runs two sessions at a time and reports every miss
-checks: check-flat-timing check-scan-shift check-fourstate check-window-depth check-clocks check-layout-targets check-credit
+checks: check-flat-timing check-scan-shift check-fourstate check-window-depth check-clocks check-clock-slew check-layout-targets check-credit
 
 # one session for each mode and corner
 flat_session = MODE=$(1) CORNER=$(2) LIBS="$(call check_libs,$(2))" SDC=constraints/qpc_top.$(1).sdc \
@@ -52,6 +52,40 @@ $(CHECKS_DIR)/flat_timing/%.ok: FORCE
 $(CHECKS_DIR)/clock_targets/%.ok: FORCE
 	@mkdir -p $(@D); rm -f $@
 	@$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),clock_targets) && touch $@
+
+# Slew of every pin on a clock path against the constraints' clock-path limit, each level alone as sign-off
+# times it (the top with the slice's free view), with sign-off's parasitics and its copy of the sequential
+# cells, every mode, SS, TT and FF. Sign-off's electrical check does not apply that limit.
+CLOCK_SLEW_SIGNOFF ?= build/signoff
+CLOCK_SLEW_LEVELS := qpc_slice qpc_top
+CLOCK_SLEW_CORNERS := SS TT FF
+clock_slew_view = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
+clock_slew_libs = $(foreach vt,LVT RVT SLVT,\
+  $(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(CLOCK_SLEW_SIGNOFF)/$(1)/liberty$(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz) \
+  $(CHECK_LIB_DIR)/fakeregfile_128x64.lib $(if $(filter qpc_top,$(1)),$(CHECK_LIB_DIR)/fakeregfile_64x64.lib \
+  build/qpc_slice/views/qpc_slice_free_$(call clock_slew_view,$(2)).lib)
+# $(call clock_slew_session,LEVEL,MODE,CORNER)
+clock_slew_session = LEVEL=$(1) MODE=$(2) CORNER=$(3) LIBS="$(call clock_slew_libs,$(1),$(3))" \
+  NETLIST=$(if $(filter qpc_top,$(1)),$(TOP_NETLIST),$(SLICE_NETLIST)) SPEF=$(CLOCK_SLEW_SIGNOFF)/$(1)/parasitics/$(3).spef \
+  SDC=constraints/$(1).$(2).sdc EXTRA_TCL=$(EXTRA_TCL) REPORT=$(CHECKS_DIR)/clock_slew/$(1)_$(2)_$(3).tsv \
+  $(STA) checks/clock_slew.tcl > $(CHECKS_DIR)/clock_slew/$(1)_$(2)_$(3).log 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/clock_slew/$(1)_$(2)_$(3).log; \
+  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CHECKS_DIR)/clock_slew/$(1)_$(2)_$(3).log; then \
+    echo "FAIL $(1) $(2) $(3): the session ended early, $$(grep -m 1 '^Error' $(CHECKS_DIR)/clock_slew/$(1)_$(2)_$(3).log)"; fi; \
+  if ! grep -q '^PASS .* pins over the clock-path limit' $(CHECKS_DIR)/clock_slew/$(1)_$(2)_$(3).log; then status=1; fi; \
+  test $$status -eq 0
+CLOCK_SLEW_RUNS := $(foreach level,$(CLOCK_SLEW_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CLOCK_SLEW_CORNERS),\
+  $(CHECKS_DIR)/clock_slew/$(level)_$(mode)_$(corner).ok)))
+
+check-clock-slew: $(CLOCK_SLEW_RUNS)
+
+$(CHECKS_DIR)/clock_slew/%.ok: FORCE
+	@mkdir -p $(@D); rm -f $@
+	@$(call clock_slew_session,$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)),$(word 4,$(subst _, ,$*))) && touch $@
 
 # scan shift through every chain of both levels' final netlists
 check-scan-shift:
@@ -247,6 +281,8 @@ check-fail-cases:
 	  CHECKS_DIR=$(CASES_DIR) EXTRA_TCL=tests/cases/checks_clocks/shorted_delay_line.tcl,clocks); \
 	$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CASES_DIR)/clock_targets/func_SS.ok \
 	  CHECKS_DIR=$(CASES_DIR) EXTRA_TCL=tests/cases/checks_clocks/test_mode_free.tcl,clocks-func); \
+	$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CASES_DIR)/clock_slew/qpc_slice_func_SS.ok \
+	  CHECKS_DIR=$(CASES_DIR) EXTRA_TCL=tests/cases/checks_clock_slew/weak_clock_driver.tcl,clock-slew); \
 	$(call expect_failure,python3 checks/scan_shift.py qpc_slice --netlist $(SLICE_NETLIST) \
 	  --chains tests/cases/checks_scan_shift/scan_chains.txt --models models/fakeregfile_128x64.sv --work $(CASES_DIR)/scan_shift,scan-shift); \
 	$(call expect_failure,tools/fourstate.sh tests/cases/checks_fourstate/qpc_ring_node.sv,fourstate); \
