@@ -20,11 +20,11 @@ POINT_STEP = 2.0
 # register files at 2.0 mW (0.2 mW in shift); the register files of the top count at Liberty plus macro_mw
 WORKLOADS = {
     "func": {
-        "comment": "functional peak: the bench's workload window; each slice at 23.85 mW (3.85 mW of logic in its own run plus 10 x 2.0 mW), the top's register files at Liberty plus 1.5 mW",
+        "comment": "functional peak: the bench's workload window; each slice at 23.86 mW (3.86 mW of logic in its own run plus 10 x 2.0 mW), the top's register files at Liberty plus 1.5 mW",
         "workload": "test=workload",
         "from_ns": "power_from_ns",
         "to_ns": "power_to_ns",
-        "macro_mw": {"fakeregfile_64x64": 1.5, "qpc_slice": 23.85},
+        "macro_mw": {"fakeregfile_64x64": 1.5, "qpc_slice": 23.86},
     },
     "shift": {
         "comment": "shift peak: the bench's scan shift window; each slice at 3.76 mW (1.76 mW of logic in its own shift run plus 10 x 0.2 mW), the top's register files at Liberty plus 0.2 mW",
