@@ -417,3 +417,18 @@ The changes made while closing both levels were read against the requirements in
        slice's logic at 3.85 mW functional and 1.76 mW in shift, IR 0.25% and 0.24% (shift 0.03%); the top's IR
        0.83% and 0.93% (shift 0.18% and 0.16%) with each slice at 23.85 mW and 3.76 mW. In the slice's shift
        activity every ``scan_in`` toggles at about half the shift clock's rate
+   * - 38
+     - Every register file's clock buffer (``BUFx12f``, 2.18 fF of input) hung on the net above its nearest leaf
+       buffer, which the tree builder had sized for its leaves alone, and up to four register files took the same
+       net. In release 2.1's slice, 16 clock pins on two such nets were over the constraints' clock-path slew
+       limit of 80 ps at SS in every mode, the worst ``u_bank0_lo.u_macro_clock_buffer/A`` at 98.02 ps
+       (``qpc_slice:electrical:slew/func/SS``, ``/shift/SS``, ``/capture/SS``). Sign-off's electrical check does
+       not apply that limit and passed them.
+     - serious, closed in release 2.2
+     - The register file buffers of each such net go onto a net of their own, driven by a copy of that net's
+       driver beside it, fed from the same net and sized up to the tree's own slew target, so the register files
+       stay at the registers' depth and the tree's nets keep their loads. The project's clock slew check applies
+       the limit to every pin that a clock reaches.
+     - ``make checks`` (clock slew): each level alone, every mode at SS, TT and FF, with sign-off's extraction;
+       run ``release-2.2``: no pin over 80 ps, the worst 76.44 ps (slice) and 77.04 ps (top) at SS; it fails on release 2.1's slice layout (16 pins, 98.02 ps) and on a clock net whose driver is made a
+       ``BUFx2`` (``make check-fail-cases``)

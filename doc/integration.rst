@@ -79,18 +79,20 @@ below.
    * - SS
      - 0.63 V
      - 100 C
-     - setup and hold, Liberty, SPEF
+     - setup and hold, Liberty, SPEF, clock-path slew
    * - TT
      - 0.70 V
      - 25 C
-     - setup and hold, Liberty, SPEF, power, IR drop, clock slew
+     - setup and hold, Liberty, SPEF, power, IR drop, register clock-pin slew, clock-path slew
    * - FF
      - 0.77 V
      - 0 C
-     - setup and hold, Liberty, SPEF
+     - setup and hold, Liberty, SPEF, clock-path slew
 
 Every corner is timed with 5% derates, early and late, on cells and nets, and with 35 ps of setup and 8 ps of hold
-uncertainty. The kit has one set of extraction rules, so the three SPEF files hold the same parasitics and the
+uncertainty. The constraints of every mode limit slew to 200 ps on data paths and to 80 ps on clock paths
+(``set_max_transition -clock_path 80``), and every pin that a clock reaches in either level is within 80 ps at
+each corner (`Figures`_). The kit has one set of extraction rules, so the three SPEF files hold the same parasitics and the
 corners differ in the cell delays alone.
 
 The register files are the kit's ``fakeregfile_128x64`` (ten in each slice) and ``fakeregfile_64x64`` (four in the
@@ -426,7 +428,7 @@ every flop then takes its scan input.
 only with every clock stopped low. Each clock mux passes its clock only while the select and the clock agree, so
 ``scan_en`` must also stay still while any group's delayed clock is high. The shift and capture views give this as
 the arcs of ``scan_en``, in ps at the smallest input slews of each table, the larger of the rise and fall
-constraints (run ``release-2.1``).
+constraints (run ``release-2.2``).
 
 .. list-table::
    :header-rows: 1
@@ -438,29 +440,29 @@ constraints (run ``release-2.1``).
      - set before a ``clk`` rise (capture)
      - held after a ``clk`` rise (capture)
    * - SS
-     - 344
-     - 4,620
-     - 5,147
-     - 992
-     - 379
+     - 470
+     - 4,648
+     - 5,058
+     - 969
+     - 302
    * - TT
-     - 229
-     - 3,100
-     - 3,296
-     - 667
-     - 269
+     - 317
+     - 3,120
+     - 3,237
+     - 644
+     - 215
    * - FF
-     - 169
-     - 2,274
-     - 2,300
-     - 487
-     - 209
+     - 233
+     - 2,288
+     - 2,257
+     - 462
+     - 171
 
 The hold after a fall is set by the last shift group's core clock mux, whose ``scan_clk`` lags the pin by four delay
 lines. The hold after a ``scan_clk`` rise is set by
-``u_slice3``, whose registers take that rise four delay lines late (about 4.62 ns at SS), and the capture setup by
+``u_slice3``, whose registers take that rise four delay lines late (about 4.65 ns at SS), and the capture setup by
 ``u_slice1``. The free slice view gives the slices' ``scan_en`` arcs. The hold after a rise stays within the hold
-after the following fall. With a running clock there is no instant at SS at
+after the following fall at SS and TT, and exceeds it by 31 ps at FF. With a running clock there is no instant at SS at
 which ``scan_en`` may change, so the tester stops the clock of the mode low, waits out the hold, changes ``scan_en``
 and waits the setup before the next edge.
 
@@ -496,20 +498,20 @@ the receiving instance's longest ``scan_in`` hold, plus the chip's wire delay, a
      - ``scan_clk`` to ``scan_out``
      - hold margin of a hop between instances
    * - SS
-     - 547 to 571, 4,712 to 5,854
-     - -282 to -203, 372 to 431
-     - 684 to 817
-     - 252
+     - 528 to 548, 4,689 to 5,861
+     - -268 to -183, 340 to 405
+     - 655 to 787
+     - 250
    * - TT
-     - 386 to 396, 3,172 to 3,794
-     - -207 to -163, 276 to 307
-     - 479 to 567
-     - 172
+     - 369 to 375, 3,158 to 3,786
+     - -194 to -144, 249 to 287
+     - 456 to 540
+     - 169
    * - FF
-     - 294 to 298, 2,328 to 2,680
-     - -163 to -134, 220 to 237
-     - 362 to 426
-     - 125
+     - 277 to 278, 2,317 to 2,669
+     - -152 to -118, 197 to 220
+     - 342 to 400
+     - 121
 
 A negative setup lets the data change after the ``scan_clk`` edge at the pin, because the group 0 registers take
 ``scan_clk`` later by their insertion delay.
@@ -559,9 +561,9 @@ shift run. The register files are counted with at least the specification's 2.0 
 Figures
 -------
 
-The figures below come from run ``release-2.1`` (``runs/runs.csv``): ``make signoff`` of commit 99cb44d, release
-2.1, in a clean checkout, with the project's own checks, and ``make handoff`` after it in the same checkout, which
-passed. Release 2.0's figures are in ``runs/release_2_1.rst`` beside them.
+The figures below come from run ``release-2.2`` (``runs/runs.csv``): ``make signoff`` of commit 486c763, release
+2.2, in a clean checkout, with the project's own checks, and ``make handoff`` after it in the same checkout, which
+passed. Release 2.1's figures are in ``runs/release_2_2.rst`` beside them.
 
 .. list-table::
    :header-rows: 1
@@ -570,47 +572,50 @@ passed. Release 2.0's figures are in ``runs/release_2_1.rst`` beside them.
      - ``qpc_slice``
      - ``qpc_top``
    * - setup slack at SS, worst mode
-     - +122.8 ps
-     - +101.0 ps
+     - +147.1 ps
+     - +71.0 ps
    * - hold slack at FF, worst mode
-     - +7.0 ps
-     - +5.8 ps
+     - +7.3 ps
+     - +4.5 ps
    * - flat hierarchy, register to register
      -
-     - setup +78.9 ps at SS, hold +5.8 ps at FF
+     - setup +112.9 ps at SS, hold +3.8 ps at FF
    * - ``clk`` insertion delay at the registers, mean of each shift group
      -
-     - 402.1 to 448.6 ps SS, 212.8 to 246.4 ps FF
+     - 376.6 to 413.9 ps SS, 201.4 to 222.5 ps FF
    * - ``ring_clk`` insertion delay at the registers, mean of each shift group
      -
-     - 461.9 to 469.3 ps SS, 241.8 to 257.1 ps FF
+     - 480.5 to 488.8 ps SS, 248.7 to 260.4 ps FF
    * - port skew, port registers against the mean arrival
-     - 26.5 ps
-     - 9.3 ps
+     - 4.5 ps
+     - 6.8 ps
    * - functional skew over the hierarchy at SS
      -
-     - 46.5 ps on ``clk``, 7.4 ps on ``ring_clk``
+     - 37.3 ps on ``clk``, 8.3 ps on ``ring_clk``
+   * - worst clock-path slew, every mode (limit 80 ps)
+     - 76.4 ps SS, 50.4 ps TT, 36.7 ps FF
+     - 77.0 ps SS, 51.0 ps TT, 43.5 ps FF
    * - shift stagger, closest pair of groups
      -
-     - 933.8 ps at SS, 456.3 ps at FF
+     - 946.9 ps at SS, 456.8 ps at FF
    * - largest shift offset from group 0
      -
-     - 3,935 ps at SS, 1,936 ps at FF
+     - 3,972 ps at SS, 1,962 ps at FF
    * - power at TT, functional and shift (estimate)
      - 70.9 mW and 10.4 mW (``u_slice1``)
-     - 130.1 mW and 20.8 mW, slices at 23.85 and 3.76 mW
+     - 130.2 mW and 20.8 mW, slices at 23.86 and 3.76 mW
    * - static IR drop, functional, ``VDD`` and ``VSS`` (estimate)
      - 0.25% and 0.24%
-     - 0.83% and 0.93%
+     - 0.85% and 0.91%
    * - static IR drop, shift, ``VDD`` and ``VSS`` (estimate)
      - 0.03% and 0.03%
-     - 0.18% and 0.16%
+     - 0.19% and 0.17%
    * - hand-off read-back, view less flat, every port, mode and corner, setup and hold
-     - -1.8 to +1.0 ps
-     - -3.3 to +2.9 ps
+     - -2.2 to +1.3 ps
+     - -3.2 to +3.6 ps
    * - spare groups, farthest spare kind from a logic cell
      - 24 groups, 19.8 um
-     - 42 groups, 17.4 um
+     - 42 groups, 17.2 um
 
 The slack figures include paths through the register files, and the power and IR figures their power, so these
 rest on the typical-only register-file models and are estimates. The worst setup and hold paths of both levels do

@@ -29,26 +29,26 @@ Levels and instances
      - ``qpc_slice``
      - ``u_slice0`` to ``u_slice3``
      - 12,074
-     - 16,736
+     - 16,542
      - 4,255
      - 10 ``fakeregfile_128x64`` (8 context, 2 replay log)
    * - Top
      - ``qpc_top``
      - one
      - 10,523
-     - 25,834
+     - 25,785
      - 4,893
      - 4 ``fakeregfile_64x64`` (2 event buffer, 2 result buffer)
 
 The slice is hardened once and placed four times. Its one parameter is ``WINDOW_DEPTH``, the number of window
 entries, which is 6 and may be set from 6 to 12. Synthesized cells are counted without buffers, delay cells and
 ties, and placed cells without fill, decap and tap cells, on the routed layouts of the release run, spare cells
-included. Flops are counted without the spare flops. Placement adds the scan swap, the clock trees, hold buffers (about 1,700 in a
+included. Flops are counted without the spare flops. Placement adds the scan swap, the clock trees, hold buffers (about 1,500 in a
 slice and 3,600 in the top), repair buffers and the spare groups (360 cells in a slice and 630 in the top), so a
-slice grows by about 4,700 cells and the top by about 15,300.
+slice grows by about 4,500 cells and the top by about 15,300.
 
-The planned size of the block is therefore about 17,000 placed cells a slice and 26,000 in the top, 93,000 in all
-(4 x 16,736 + 25,834 = 92,778), with 44 macros. The requirement's estimate was 22,000 a slice and 14,000 in the top,
+The planned size of the block is therefore about 16,500 placed cells a slice and 26,000 in the top, 92,000 in all
+(4 x 16,542 + 25,785 = 91,953), with 44 macros. The requirement's estimate was 22,000 a slice and 14,000 in the top,
 102,000 in all. The slices came out smaller, because both the flop count and the cells per flop are below the
 estimate, and the top larger, because placement nearly triples its synthesized netlist.
 
@@ -1001,8 +1001,8 @@ carry the random data of the top's scan inputs, which the RTL top wires to the s
 The register files' models have typical views only, so every power and IR figure is an estimate. The sign-off
 power check adds the macro power below to each register file's own Liberty power (4.7 mW in the functional window,
 0.67 mW in shift), so the slice's own analysis counts a ``fakeregfile_128x64`` at 6.7 mW. At the top a slice counts
-at the power that this table implies: its logic power from its own analysis (3.85 mW functional, 1.76 mW shift)
-plus ten register files, 23.85 mW and 3.76 mW. The top's own register files count at Liberty plus the table's
+at the power that this table implies: its logic power from its own analysis (3.86 mW functional, 1.76 mW shift)
+plus ten register files, 23.86 mW and 3.76 mW. The top's own register files count at Liberty plus the table's
 figure.
 
 .. list-table::

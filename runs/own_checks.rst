@@ -280,3 +280,53 @@ enable synchronizers take no core reset, with the ring reset of the enable regis
        ``OA22`` on the same chains, puts 31 of 120 cases over 10%
 
 ``make check-fail-cases`` holds 20 cases, and in run ``release-2.1`` each failed on its bad input.
+
+Clock-path slew
+---------------
+
+``make check-clock-slew`` times each level alone, as sign-off does (the top with the slice's free view of the
+corner), in every mode at SS, TT and FF, with sign-off's extraction of that corner and its copy of the sequential
+cells, 18 sessions. It reads the constraints' ``set_max_transition -clock_path`` limits as the timer reads them,
+takes every pin that a clock reaches after case analysis, and fails on a pin over the smallest limit of its clocks,
+on a clock driver without full parasitics, on constraints that set no clock-path limit and on a session that ends
+early. Each session writes its worst pins to ``build/checks/clock_slew/LEVEL_MODE_CORNER.tsv``. Sign-off's
+electrical check does not apply this limit, and the check stands in for it.
+
+On release 2.1's slice layout, rebuilt from 99cb44d, it fails in functional mode at SS::
+
+    FAIL qpc_slice func SS: 16 pins over the clock-path limit; worst u_bank0_lo.u_macro_clock_buffer/A (BUFx12f_ASAP7_75t_R) 98.02 ps, at most 80; limits clk 80, ring_clk 80
+
+Its bad input in ``make check-fail-cases``, ``tests/cases/checks_clock_slew/weak_clock_driver.tcl``, makes the
+driver of the clock net with the most loads a ``BUFx2``; the check fails with 25 pins over and 139.5 ps.
+
+Release 2.2 checks
+------------------
+
+Release 2.2 gives the slice's register-file clock buffers nets of their own and adds the clock-path slew check. In
+run ``release-2.2`` every check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, register to register, worst mode
+     - setup +112.9 ps at SS, hold +3.8 ps at FF
+   * - clocks
+     - stagger 946.9 ps at SS and 456.8 ps at FF, largest offset 3,972 ps; skew 37.3 ps on ``clk`` and 8.3 ps on
+       ``ring_clk`` at SS
+   * - clock-path slew
+     - no pin over 80 ps in 18 sessions; worst 76.44 ps (slice) and 77.04 ps (top) at SS
+   * - scan shift
+     - 40 chains of 533 to 604 flops and the slice's 8 of 531 to 532 shifted through
+   * - four-state, window depth
+     - no unknown control output in 358 cycles; depth 6 equal to depth 8 over 1,026,747 ``clk`` cycles
+   * - layout targets
+     - SLVT slice 2.4%, top 6.2%, hierarchy 3.5%; hold buffers slice 4.2% (1,488), top 7.7% (3,587), hierarchy
+       5.1%; slice 127.33 x 80.46 um (1.583), 53.0% with 360 spare cells; channels 10.26 um
+   * - spare cells
+     - slice 24 groups within 19.8 um, top 42 groups within 17.2 um; inputs tied, outputs open
+   * - clock mux pulse
+     - 30 muxes in 4 cases, every node within 10% of the supply
+
+``make check-fail-cases`` holds 21 cases, and in run ``release-2.2`` each failed on its bad input.

@@ -58,3 +58,5 @@ r21-dev,qpc_top,GDS,101.0,0,5.8,,0,59497,"development build, slices at 23.85 and
 release-2.1-first,qpc_top,GDS,101.0,0,5.8,,0,59497,"make signoff of b29f53e from a clean checkout, exit 0 after 70 min 8 s, both levels SIGNOFF PASS in both IR workloads, every own check passed; make -j3 handoff passed in 8 min 10 s; make equiv-top stopped before any proof (the reference's box list kept a second name), mended in 99cb44d"
 release-2.1,qpc_slice,GDS,122.8,0,7.0,,0,10245,"make signoff of 99cb44d (release 2.1) from a clean checkout, exit 0 after 71 min 37 s: qpc_slice SIGNOFF PASS (29 passed) in both IR workloads, record passed; power from u_slice1, 70.91 mW (logic 3.85 mW), shift 10.44 mW (logic 1.76 mW, chains shifting the bench's data); 16736 placed cells; IR 0.25% VDD, 0.24% VSS, shift 0.03%, 0.03%; mutants 27/30 and 18/20; hold buffers 4.9%"
 release-2.1,qpc_top,GDS,101.0,0,5.8,,0,59497,"make signoff of 99cb44d (release 2.1) from a clean checkout, exit 0: qpc_top SIGNOFF PASS (30 passed) in both IR workloads, levels and record passed, slices at 23.85 and 3.76 mW; 25834 placed cells; IR 0.83% VDD, 0.93% VSS, shift 0.18%, 0.16%; mutants 28/30 and 20/20; every own check passed, flat setup +78.9 ps at SS, hold +5.8 ps at FF; make -j3 handoff passed in 10 min 6 s (read-back -3.3 to +2.9 ps, 81 files), make equiv-top equivalent, make check-fail-cases (20 cases) passed in 18 min 34 s"
+release-2.2,qpc_slice,GDS,147.1,0,7.3,,0,10245,"make signoff of 486c763 (release 2.2) from a clean checkout, exit 0 after 2 h 38 min 54 s beside a development check run and CI: qpc_slice SIGNOFF PASS (29 passed) in both IR workloads, record passed; register-file clock buffers on nets of their own; clock-path slew worst 76.44 ps at SS (release 2.1: 16 pins over, 98.02 ps); 16542 placed cells; 70.93 mW, shift 10.44 mW; IR 0.25%/0.24%, shift 0.03%/0.03%; hold buffers 4.2%"
+release-2.2,qpc_top,GDS,71.0,0,4.5,,0,59497,"make signoff of 486c763 (release 2.2) from a clean checkout, exit 0: qpc_top SIGNOFF PASS (30 passed) in both IR workloads, levels and record passed, slices at 23.86 and 3.76 mW; 25785 placed cells; IR 0.85%/0.91%, shift 0.19%/0.17%; every own check passed, clock-path slew worst 77.04 ps, flat setup +112.9 ps at SS, hold +3.8 ps at FF; make -j3 handoff passed in about 18 min (read-back -3.2 to +3.6 ps, 81 files), make equiv-top equivalent, make check-fail-cases exit 0 in 38 min 56 s"
